@@ -21,15 +21,18 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/$(1)/results/asap7/$(1)/base
 
 # The top's views of each partition come from this stage's database: gp,
-# placed, cts or grt.
-ABSTRACT_STAGE ?= cts
+# placed, cts, grt or final. Those of the routed database (final) read its
+# extracted parasitics; the others estimate them.
+ABSTRACT_STAGE ?= final
 stage_odb = $(if $(filter gp,$(2)),$(call results,$(1))/3_3_place_gp.odb,build/$(1)/$(2).odb)
+stage_spef = $(if $(filter final,$(2)),build/$(1)/final.spef)
 tree_built = $(if $(filter gp placed,$(1)),0,1)
 
 .PHONY: all ci-place check-floorplan clean FORCE
 all: $(addprefix abstract-,$(LEVELS))
 
 -include flow/acq_top/top.mk
+-include flow/common/eco.mk
 include checks/checks.mk
 include checks/scan.mk
 
@@ -46,30 +49,40 @@ stage_files.place = flow/common/scan_stitch.tcl flow/common/supply_connect.tcl
 stage_files.cts = flow/common/cts.tcl flow/common/post_cts.tcl $(call constraint_files,$(1))
 stage_files.grt = flow/common/supply_connect.tcl
 stage_files.abstract = flow/common/abstract.tcl $(call constraint_files,$(1)) \
-  $(call stage_odb,$(1),$(ABSTRACT_STAGE))
+  $(call stage_odb,$(1),$(ABSTRACT_STAGE)) $(call stage_spef,$(1),$(ABSTRACT_STAGE))
 stage_sections.synth = SYNTHESIS
 stage_sections.floorplan = TIMING CORNERS FLOORPLAN
 stage_sections.place = PLACEMENT
 stage_sections.cts = CLOCK TREE
 stage_sections.grt = GLOBAL ROUTE
+stage_files.route = flow/common/supply_connect.tcl
+stage_sections.route = GLOBAL ROUTE DETAILED ROUTE
 stage_sections.abstract = TIMING CORNERS TIMING VIEWS
 
 # PER LEVEL RULES
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) gp-$(1) cts-$(1) grt-$(1) abstract-$(1) \
-  clock-report-$(1) picture-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) gp-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) final-$(1) \
+  abstract-$(1) clock-report-$(1) picture-$(1) clean-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 place-$(1): build/$(1)/placed.odb
 gp-$(1): $(call results,$(1))/3_3_place_gp.odb
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/route.odb
+finish-$(1): build/$(1)/finish.odb
+final-$(1): build/$(1)/final.odb
 abstract-$(1): build/$(1)/abstract/$(1).lef \
   $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib)
 
-build/$(1)/synth.v: build/$(1)/stamps/synth.sha
+# The netlist is replaced only when its content changes, so that an RTL
+# edit that synthesis drops (an assertion) reruns nothing after it.
+build/$(1)/synth.v: build/$(1)/synth.done ;
+build/$(1)/synth.done: build/$(1)/stamps/synth.sha
 	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(call results,$(1))/1_2_yosys.v $$@
+	cmp -s $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v || \
+	  cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
+	touch $$@
 
 $(call results,$(1))/2_floorplan.odb: build/$(1)/synth.v build/$(1)/stamps/floorplan.sha
 	$(call orfs,$(1)) do-floorplan
@@ -89,11 +102,34 @@ build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt.sha
 	$(call orfs,$(1)) do-5_1_grt
 	cp $(call results,$(1))/5_1_grt.odb $$@
 
+# Detailed routing, then fill cells.
+build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route.sha
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$(1))/5_route.odb $$@
+
+# Metal fill, the final report with extraction, and the GDS.
+build/$(1)/finish.odb: build/$(1)/route.odb
+	$(call orfs,$(1)) do-finish do-gds
+	cp $(call results,$(1))/6_final.odb $$@
+
+# The final database, GDS, netlist and SPEF are what the views and
+# sign-off read. A level with an ECO stage takes them from its variant.
+final_variant.$(1) = $(if $(filter $(1),$(ECO_LEVELS)),eco,base)
+build/$(1)/final.odb: $(if $(filter $(1),$(ECO_LEVELS)),build/$(1)/eco.odb,build/$(1)/finish.odb)
+	for ext in gds spef v; do \
+	  cp build/$(1)/results/asap7/$(1)/$$(final_variant.$(1))/6_final.$$$$ext build/$(1)/final.$$$$ext; \
+	done
+	cp build/$(1)/results/asap7/$(1)/$$(final_variant.$(1))/6_final.odb $$@
+
+build/$(1)/final.gds build/$(1)/final.spef build/$(1)/final.v: build/$(1)/final.odb
+	test -s $$@
+
 # ABSTRACTS
 # One session per corner. The LEF is written in the slow session.
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/stamps/abstract.sha
 	$(call orfs,$(1)) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$* \
 	  CORNERS=$$* ABSTRACT_ODB=$(call stage_odb,$(1),$(ABSTRACT_STAGE)) \
+	  ABSTRACT_SPEF=$(call stage_spef,$(1),$(ABSTRACT_STAGE)) \
 	  ABSTRACT_TREE_BUILT=$(call tree_built,$(ABSTRACT_STAGE)) \
 	  ABSTRACT_SDC=constraints/$(1).flow.sdc ABSTRACT_DIR=build/$(1)/abstract
 
@@ -165,3 +201,20 @@ ci-early:
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# SIGN-OFF
+# Builds every level to GDS, ECOs included, then runs the sign-off command
+# on each level and the project's own checks. Every step runs, and the
+# target fails if any of them failed. A level's verdict is OPEN while its
+# misses stand in signoff/pending.
+SIGNOFF_LEVELS := acq_lane acq_capture acq_top
+.PHONY: signoff
+signoff: final-acq_lane final-acq_capture final-acq_top
+	mkdir -p build/logs
+	failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) 2>&1 | tee build/logs/signoff_$$level.log; \
+	  grep -Eq '^SIGNOFF (PASS|OPEN)' build/logs/signoff_$$level.log || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory -k project-checks $(SCAN_CHECKS) $(FLAT_CHECKS) || failed=1; \
+	exit $$failed

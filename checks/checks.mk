@@ -10,8 +10,8 @@ check-reset-x:
 # DATABASE CHECKS
 # Each level is judged on its final database unless CHECK_STAGE or CHECK_ODB
 # says otherwise.
-CHECK_STAGE ?= 6_final
-check_odb = $(or $(CHECK_ODB),build/$(1)/results/asap7/$(1)/base/$(CHECK_STAGE).odb)
+CHECK_STAGE ?= final
+check_odb = $(or $(CHECK_ODB),$(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.odb,build/$(1)/results/asap7/$(1)/base/$(CHECK_STAGE).odb))
 odb_check = CHECK_ODB='$(call check_odb,$(1))' checks/odb_check.sh
 
 utilization_target.acq_capture := 52
@@ -34,8 +34,14 @@ check-utilization-$(1):
 endef
 $(foreach level,acq_lane acq_capture,$(eval $(call partition_checks,$(level))))
 
+# CHANNELS
+# Channels between the top's partitions, at most 12 um wide.
+.PHONY: check-channels
+check-channels:
+	CHANNEL_LIMIT=12 $(call odb_check,acq_top) channels
+
 # ALL
 .PHONY: project-checks
-project-checks: check-reset-x \
+project-checks: check-reset-x check-channels \
   $(foreach level,acq_lane acq_capture acq_top,check-vt-mix-$(level) check-hold-buffers-$(level)) \
   $(foreach level,acq_lane acq_capture,check-utilization-$(level))

@@ -23,7 +23,7 @@ proc level_file {level kind} {
     return [readable $::env($variable)]
   }
   set extension [dict get {netlist v spef spef} $kind]
-  return [readable build/$level/results/asap7/$level/base/6_final.$extension]
+  return [readable build/$level/final.$extension]
 }
 
 # LIBRARIES

@@ -3,8 +3,8 @@ design = "designs/acq_capture.json"
 
 [files]
 synth = "build/acq_capture/synth.v"
-odb = "build/acq_capture/results/asap7/acq_capture/base/6_final.odb"
-gds = "build/acq_capture/results/asap7/acq_capture/base/6_final.gds"
+odb = "build/acq_capture/final.odb"
+gds = "build/acq_capture/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/acq_lane.json"
 
 [files]
 synth = "build/acq_lane/synth.v"
-odb = "build/acq_lane/results/asap7/acq_lane/base/6_final.odb"
-gds = "build/acq_lane/results/asap7/acq_lane/base/6_final.gds"
+odb = "build/acq_lane/final.odb"
+gds = "build/acq_lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/acq_top/synth.v"
-odb = "build/acq_top/results/asap7/acq_top/base/6_final.odb"
-gds = "build/acq_top/results/asap7/acq_top/base/6_final.gds"
+odb = "build/acq_top/final.odb"
+gds = "build/acq_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,11 +28,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "acq_lane"
 lef = "build/acq_lane/abstract/acq_lane.lef"
+gds = "build/acq_lane/final.gds"
 lib = { slow = "build/acq_lane/abstract/acq_lane_slow.lib", typical = "build/acq_lane/abstract/acq_lane_typical.lib", fast = "build/acq_lane/abstract/acq_lane_fast.lib" }
 
 [[macro]]
 name = "acq_capture"
 lef = "build/acq_capture/abstract/acq_capture.lef"
+gds = "build/acq_capture/final.gds"
 lib = { slow = "build/acq_capture/abstract/acq_capture_slow.lib", typical = "build/acq_capture/abstract/acq_capture_typical.lib", fast = "build/acq_capture/abstract/acq_capture_fast.lib" }
 
 [[crossing]]
@@ -98,3 +100,9 @@ output_ns = [0.0, 0.900]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The partitions' views carry no power, so each copy draws what its own run
+# measured on the workload, SRAMs included.
+[power]
+macro_mw.acq_lane = 21.68
+macro_mw.acq_capture = 32.16

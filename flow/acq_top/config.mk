@@ -75,3 +75,10 @@ export TOP_SDC = constraints/acq_top.flow.sdc
 # the hold buffers passed 8% of the top's cell area, and most of the
 # endpoints they fixed already met hold.
 export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = flow/common/supply_connect.tcl
+
+# FINAL
+# The partitions' layouts are merged into the top's GDS.
+export ADDITIONAL_GDS = build/acq_lane/final.gds build/acq_capture/final.gds

@@ -19,20 +19,31 @@ top_sections.synth = PARTITION VIEWS SYNTHESIS
 top_sections.floorplan = PARTITION VIEWS TIMING CORNERS FLOORPLAN
 top_sections.place = PLACEMENT
 top_sections.cts = CLOCK TREE
+top_files.grt = flow/common/supply_connect.tcl
+top_sections.grt = GLOBAL ROUTE
+top_files.route = flow/common/supply_connect.tcl
+top_sections.route = GLOBAL ROUTE DETAILED ROUTE
 
 build/acq_top/stamps/%.sha: FORCE $(PARTITION_VIEWS)
 	@flow/common/stamp.sh $@ flow/acq_top/config.mk "$(top_sections.$*)" $(top_files.$*)
 
-.PHONY: synth-acq_top floorplan-acq_top gp-acq_top place-acq_top cts-acq_top clean-acq_top
+.PHONY: synth-acq_top floorplan-acq_top gp-acq_top place-acq_top cts-acq_top grt-acq_top \
+  route-acq_top final-acq_top clean-acq_top
 synth-acq_top: build/acq_top/synth.v
 floorplan-acq_top: $(top_results)/2_floorplan.odb
 gp-acq_top: $(top_results)/3_3_place_gp.odb
 place-acq_top: build/acq_top/placed.odb
 cts-acq_top: build/acq_top/cts.odb
+grt-acq_top: build/acq_top/grt.odb
+route-acq_top: build/acq_top/route.odb
+final-acq_top: build/acq_top/final.odb
 
-build/acq_top/synth.v: build/acq_top/stamps/synth.sha
+build/acq_top/synth.v: build/acq_top/synth.done ;
+build/acq_top/synth.done: build/acq_top/stamps/synth.sha
 	$(call orfs,acq_top) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(top_results)/1_2_yosys.v $@
+	cmp -s $(top_results)/1_2_yosys.v build/acq_top/synth.v || \
+	  cp $(top_results)/1_2_yosys.v build/acq_top/synth.v
+	touch $@
 
 $(top_results)/2_floorplan.odb: build/acq_top/synth.v build/acq_top/stamps/floorplan.sha
 	$(call orfs,acq_top) do-floorplan
@@ -60,6 +71,24 @@ build/acq_top/cts.odb: build/acq_top/placed.odb build/acq_top/stamps/cts.sha
 	  CORNERS=fast REPAIR_SDC=constraints/acq_top.shift.sdc \
 	  REPAIR_INPUT=$(top_results)/4_2_repair_fast.odb REPAIR_OUTPUT=$(top_results)/4_2_repair_shift.odb
 	cp $(top_results)/4_2_repair_shift.odb $@
+
+# The repaired database goes back in as 4_cts.odb, which the global router
+# reads.
+build/acq_top/grt.odb: build/acq_top/cts.odb build/acq_top/stamps/grt.sha
+	cp $< $(top_results)/4_cts.odb
+	$(call orfs,acq_top) do-5_1_grt
+	cp $(top_results)/5_1_grt.odb $@
+
+build/acq_top/route.odb: build/acq_top/grt.odb build/acq_top/stamps/route.sha
+	$(call orfs,acq_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(top_results)/5_route.odb $@
+
+# The GDS takes in the partitions' layouts.
+build/acq_top/final.odb: build/acq_top/route.odb build/acq_lane/final.gds build/acq_capture/final.gds
+	$(call orfs,acq_top) do-finish do-gds
+	cp $(top_results)/6_final.spef build/acq_top/final.spef
+	cp $(top_results)/6_final.gds build/acq_top/final.gds
+	cp $(top_results)/6_final.odb $@
 
 clean-acq_top:
 	rm -rf build/acq_top

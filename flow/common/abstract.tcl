@@ -13,8 +13,14 @@ if {[llength $corner] != 1} {
 set ::timing_view 1
 set ::clock_tree_built $::env(ABSTRACT_TREE_BUILT)
 read_sdc $::env(ABSTRACT_SDC)
+# The routed database brings its extracted parasitics; earlier stages
+# estimate them from the placement.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
