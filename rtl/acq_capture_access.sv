@@ -41,9 +41,19 @@ module acq_capture_access (
     end
 
     // Bank rule: a block is never written into the bank that a pass or a
-    // read-back reads, so a read and a write never meet in one SRAM.
+    // read-back reads, so a read and a write never meet in one SRAM. The
+    // check waits for the first reset, because gate-level runs start every
+    // register at random. Synthesis drops the assertion and its flag.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (!reset_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_n && reset_seen) begin
         assert (!(write_here && read_here)) else $error("capture SRAM %0d written and read in one cycle", s);
       end
     end
