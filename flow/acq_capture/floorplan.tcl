@@ -20,12 +20,17 @@ if {[llength $srams] != 4} {
 set width [[[$block findInst [lindex $srams 0]] getMaster] getWidth]
 set height [[[$block findInst [lindex $srams 0]] getMaster] getHeight]
 set gap [expr {round(30.0 * $dbu)}]
+# The two SRAMs of a bank stand 2.16 um (eight rows) apart. Abutted, the
+# lower one's first output wire on M4 broke the M4 spacing rule against the
+# upper one's pins (acq_capture sign-off, first routed run).
+set pair_gap [expr {8 * $row_height}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set x [expr {([$core xMax] - $width) / $site_width * $site_width}]
 set upper [expr {$middle + $gap / 2}]
-set lower [expr {$middle - $gap / 2 - 2 * $height}]
+set lower [expr {$middle - $gap / 2 - 2 * $height - $pair_gap}]
 set rows {}
-foreach y [list [expr {$upper + $height}] $upper [expr {$lower + $height}] $lower] {
+foreach y [list [expr {$upper + $height + $pair_gap}] $upper \
+    [expr {$lower + $height + $pair_gap}] $lower] {
   lappend rows [expr {[$core yMin] + ($y - [$core yMin] + $row_height / 2) / $row_height * $row_height}]
 }
 
