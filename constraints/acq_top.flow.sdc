@@ -22,3 +22,15 @@ set test_mode_port [get_ports test_mode]
 set_max_delay -ignore_clock_latency 1000 -from $test_mode_port
 set_max_delay -ignore_clock_latency 1900 -from $test_mode_port -to $axi_outputs
 set_false_path -hold -from $test_mode_port
+
+# Through the AXI reset bypass, test_mode reaches the clk_axi registers.
+# Those capture every 2 ns, so the bound there is one clk_axi period.
+set axi_registers [all_registers -clock clk_axi -edge_triggered]
+set_max_delay -ignore_clock_latency 2000 -from $test_mode_port -to $axi_registers
+
+# scan_en is held low in func mode and switches with the 10 ns shift clock,
+# where the shift SDC times its paths. Here its setup gets ten clk cycles,
+# as in shift, and hold stays at the launch edge, so that repair still fixes
+# the shift paths' hold.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
