@@ -1,12 +1,15 @@
 # SCAN FLUSH
-# Each partition is shifted on the netlist of the furthest stage of its run.
-# SCAN_ODB names another database.
-SCAN_LEVELS := acq_lane acq_capture
+# Each level is shifted on the netlist of its final database, the top
+# together with the partitions' netlists. SCAN_ODB names another database
+# for the level, SCAN_STAGES the stages of the base run to take the newest
+# of.
+SCAN_LEVELS := acq_lane acq_capture acq_top
 SCAN_CHECKS := $(addprefix check-scan-flush-,$(SCAN_LEVELS))
+scan_partitions.acq_top := acq_lane acq_capture
 
 .PHONY: $(SCAN_CHECKS)
 $(SCAN_CHECKS): check-scan-flush-%:
-	checks/scan_flush.sh $*
+	checks/scan_flush.sh $* $(scan_partitions.$*)
 
 # FLAT TIMING
 # One session per corner reads the final netlists and parasitics of all

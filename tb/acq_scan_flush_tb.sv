@@ -1,4 +1,4 @@
-// Shift bench for one partition netlist, selected with -DDUT=name.
+// Shift bench for one level's netlist, selected with -DDUT=name and -P CHAINS.
 `timescale 1ns/1ps
 
 module acq_scan_flush_tb;
@@ -17,6 +17,9 @@ module acq_scan_flush_tb;
   `DUT dut (
     .clk       (clk),
     .rst_n     (rst_n),
+`ifdef AXI_RESET
+    .axi_rst_n (rst_n),
+`endif
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
