@@ -240,7 +240,7 @@ proc delay_until {name loads measure target location {window 0}} {
     }
     set net [get_nets -of_objects [lindex $loads 0]]
     set buffer [insert_buffer -buffer_cell $::delay_cell -net [get_full_name $net] -load_pins $loads \
-      -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
+      -location $location -buffer_name ${name}_delay -net_name ${name}_delayed]
     estimate_parasitics -placement
     set later [{*}$measure]
     if {$window && $later - $target > $target - $mean} {
