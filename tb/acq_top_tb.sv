@@ -586,6 +586,10 @@ module acq_top_tb;
 
   // AXI PHASE
   bit   phase_check;
+
+  // Gate-level runs start every register at random, so the result port is
+  // judged only once the first reset has acted.
+  bit   powered_up;
   logic phase_previous;
 
   always @(posedge probe) begin
@@ -698,7 +702,7 @@ module acq_top_tb;
     if (cycle >= result_low_from && cycle <= result_low_to && res_valid !== 1'b0)
       fail("res_valid high during core reset");
 
-    if (res_valid === 1'b1) begin
+    if (res_valid === 1'b1 && powered_up) begin
       if (!result_previous_valid || result_previous_ready) begin
         if (results_seen < MAX_RESULTS) begin
           result_data[results_seen] = res_data;
@@ -715,7 +719,7 @@ module acq_top_tb;
                  && !(cycle >= result_low_from - 3 && cycle <= result_low_to + 1))
       fail("res_valid fell without a hand-off");
 
-    if (res_valid === 1'b1 && res_ready) begin
+    if (res_valid === 1'b1 && res_ready && powered_up) begin
       if (handoffs < MAX_RESULTS)
         handoff_edge[handoffs] = cycle + 1;
       handoffs++;
@@ -849,6 +853,7 @@ module acq_top_tb;
     axi_rst_n = 1'b0;
     repeat (12)
       @(negedge clk);
+    powered_up = 1;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
 
@@ -1762,7 +1767,7 @@ module acq_top_tb;
         test_blocks("dr02_jones", 9);
       end
       "arith": begin
-        planned_searches = 3;
+        planned_searches = 4;
         test_blocks("arith", 5);
       end
       "zeros": begin
