@@ -56,7 +56,12 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith",
+      "+test=lanes",
+      "+test=fullscale",
+      "+test=access",
+      "+test=core_reset"
     ],
     "timescale": "1ns/1ps"
   },

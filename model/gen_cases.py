@@ -22,6 +22,10 @@ ANGLE_TOLERANCE = 182  # one degree
 MAGNITUDE_SPREAD = 0.03
 SATURATION_FIRST = 32
 SATURATION_SHIFT = 250
+ROUNDING_SHIFT_INDEX = 5  # with d = 20, where ARITH_GRID has b = 0
+ROUNDING_WINDOW = 64
+ROUNDING_CANDIDATES = 16384
+ROUNDING_MINIMUM = 200
 RAMPS_PER_LANE = 2  # as set in acq_pkg
 
 GRID = acq.Config(disp_base=-24 * 64, disp_step=64, shift_base=256 - 8)
@@ -135,6 +139,57 @@ def saturating_bins():
     return re, im
 
 
+def rounding_bins(twords, rng):
+    """Bins that put the winner's S_I, S_Q, S_Q and U_I in turn next to their rounding points."""
+    ref_re, ref_im = acq.complex_fields(twords)
+    shift = (ARITH_GRID.shift_base + ROUNDING_SHIFT_INDEX) % acq.BINS
+    sin, cos = int(acq.sine(0)), int(acq.cosine(0))
+    re, im = zero_bins()
+    re[:, 0], im[:, 0] = (1300, -900), (600, 1100)
+    at_tie = 0
+
+    # Each candidate for bin k + 1 turns D[k] near conj(Ref[k + m]), so the winner adds up
+    # coherently, and the first one that puts bin k at its rounding point is taken.
+    for k in range(acq.BINS - 1):
+        word = (k + shift) % acq.BINS
+        size = rng.uniform(1000, 1700, size=(2, ROUNDING_CANDIDATES))
+        turn = np.angle((re + 1j * im)[:, k]) + np.angle(ref_re[:, word] + 1j * ref_im[:, word])
+        angle = turn[:, None] + rng.uniform(-0.25, 0.25, size=(2, ROUNDING_CANDIDATES))
+        next_re = np.round(size * np.cos(angle)).astype(np.int64)
+        next_im = np.round(size * np.sin(angle)).astype(np.int64)
+
+        pair_re = np.stack([np.broadcast_to(re[:, k, None], next_re.shape), next_re], axis=-1)
+        pair_im = np.stack([np.broadcast_to(im[:, k, None], next_im.shape), next_im], axis=-1)
+        d_re, d_im = (part[..., 0] for part in acq.differential_products(pair_re, pair_im))
+        dx_re, dx_im, dy_re, dy_im = d_re[acq.X], d_im[acq.X], d_re[acq.Y], d_im[acq.Y]
+        rx_re, rx_im = ref_re[acq.X, word], ref_im[acq.X, word]
+        ry_re, ry_im = ref_re[acq.Y, word], ref_im[acq.Y, word]
+        s_re = dx_re * rx_re - dx_im * rx_im + dy_re * ry_re - dy_im * ry_im
+        s_im = dx_re * rx_im + dx_im * rx_re + dy_re * ry_im + dy_im * ry_re
+        c_re, c_im = acq.sat16(acq.rnd(s_re, 16)), acq.sat16(acq.rnd(s_im, 16))
+        u_re = c_re * cos - c_im * sin
+
+        above_i = (s_re + (1 << 15)) % (1 << 16)
+        above_q = (s_im + (1 << 15)) % (1 << 16)
+        above_u = (u_re + (1 << 16)) % (1 << 17)
+        target = (above_i < ROUNDING_WINDOW,
+                  above_q < ROUNDING_WINDOW,
+                  above_q >= (1 << 16) - ROUNDING_WINDOW,
+                  above_u < ROUNDING_WINDOW)[k % 4]
+        coherent = c_re > 2000
+        hits = np.nonzero(target & coherent)[0]
+        if len(hits):
+            at_tie += 1
+            chosen = hits[0]
+        else:
+            chosen = np.argmax(coherent)
+        re[:, k + 1], im[:, k + 1] = next_re[:, chosen], next_im[:, chosen]
+
+    if at_tie < ROUNDING_MINIMUM:
+        raise ValueError(f"rounding ties: only {at_tie} bins at a rounding point")
+    return re, im
+
+
 # CASES
 
 def case_list(sequence):
@@ -188,7 +243,8 @@ def case_list(sequence):
     most_bins = [k for k in range(acq.BINS) if k % 16]
     arith = [("random bins", *random_bins(arith_rng, [10, 11, 12, 255, 0])),
              ("mostly -2048 - 2048i", *random_bins(arith_rng, most_bins)),
-             ("saturating C", *saturating_bins())]
+             ("saturating C", *saturating_bins()),
+             ("rounding ties", *rounding_bins(arith_table, arith_rng))]
 
     # A constant table makes every shift equal, and b = -32 and b = +32 (d = 24 and 25) give
     # equal magnitudes, so the winner rests on both tie rules. The accumulator and the
@@ -259,6 +315,8 @@ def check(rows):
             failures.append(f"zeros: the zero block won at {found}")
         if block == "saturating C" and found != (20, (SATURATION_SHIFT - config.shift_base) % 256):
             failures.append(f"arith block {n}: the saturating hypothesis lost to {found}")
+        if block == "rounding ties" and found != (20, ROUNDING_SHIFT_INDEX):
+            failures.append(f"arith block {n}: the hypothesis at its ties lost to {found}")
         if not isinstance(block, Block):
             continue
         if found != true_indices(config, block):
@@ -376,6 +434,16 @@ def readme(rows):
               "  random bins, block 1 mostly bins at -2048 - 2048i, where D saturates. In",
               "  block 2 the winner (d = 20, s = 7) takes 16 correlation sums of 32768, which",
               "  C must saturate to 32767. A C that wraps instead moves the winner.",
+              "  Block 3 is built so that the winner (d = 20, "
+              f"s = {ROUNDING_SHIFT_INDEX}, where b = 0) has at",
+              f"  least {ROUNDING_MINIMUM} of its first 255 bins next to a rounding point, "
+              "in turn S_I at",
+              f"  most {ROUNDING_WINDOW - 1} above its tie, S_Q at most {ROUNDING_WINDOW - 1} "
+              f"above, S_Q at most {ROUNDING_WINDOW} below and",
+              f"  U_I of the ramp unit at most {ROUNDING_WINDOW - 1} above. A rounding "
+              "constant or a low",
+              "  product bit that is a few units off then moves C or a term by one in many",
+              "  bins, where a random block shows it only by chance.",
               "- fullscale has a constant table, so all 16 shifts give the same magnitude,",
               "  and b = -32 and b = +32 (d = 24 and 25) give the same magnitude too. The",
               "  winner of both blocks is therefore d = 24, s = 0, tied with 31 others across",
