@@ -1,0 +1,24 @@
+ECO_LEVELS := acq_lane
+
+# Repair margins in ps over the routed database's own extraction. Rerouting
+# the touched nets moves slack by a few ps either way.
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN := 5
+
+stage_files.eco = flow/common/eco.tcl flow/common/eco.mk $(call constraint_files,$(1))
+stage_sections.eco = TIMING CORNERS
+
+# The ECO reads the finished database and its extraction, and writes the
+# eco variant's 6_1_fill, from which ORFS makes the final report and GDS.
+define eco_rules
+.PHONY: eco-$(1)
+eco-$(1): build/$(1)/eco.odb
+
+build/$(1)/eco.odb: build/$(1)/finish.odb build/$(1)/stamps/eco.sha
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_ODB=$$< ECO_SPEF=$(call results,$(1))/6_final.spef ECO_SDC=constraints/$(1).flow.sdc \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	cp build/$(1)/results/asap7/$(1)/eco/6_final.odb $$@
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
