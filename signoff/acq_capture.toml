@@ -1,4 +1,4 @@
-include = "signoff/acq_capture.limits.toml"
+include = ["signoff/acq_capture.limits.toml", "signoff/acq_capture.sources.toml"]
 design = "designs/acq_capture.json"
 
 [files]

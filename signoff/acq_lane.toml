@@ -1,4 +1,4 @@
-include = "signoff/acq_lane.limits.toml"
+include = ["signoff/acq_lane.limits.toml", "signoff/acq_lane.sources.toml"]
 design = "designs/acq_lane.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/acq_top.limits.toml"
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.sources.toml"]
 design = "designs/acq_top.json"
 patience = 4
 
@@ -105,4 +105,4 @@ load_ff = 10
 # measured on the workload, SRAMs included.
 [power]
 macro_mw.acq_lane = 21.68
-macro_mw.acq_capture = 32.16
+macro_mw.acq_capture = 32.17

@@ -13,9 +13,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M8 crosses the partitions' M5 straps. Under 10 um a net, the M5 span
-# between two via stacks stays short over the SRAM columns.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 1.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 1.2
+# between two via stacks stays short over the SRAM columns. M8 and M9 carry
+# only power, and at 1.6 um wide the bumps' spread along M9 dropped 3.8% on
+# VDD and 5.5% on VSS against the top's 2%, so they are twice as wide.
+add_pdn_stripe -grid top -layer M8 -width 3.2 -spacing 1.6 -pitch 9.6 -offset 1.2
+add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 1.6 -pitch 9.6 -offset 1.2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
