@@ -179,3 +179,23 @@ wires. Area is standard cells and SRAMs, in um².
      - 2 M4 spacing, deck pass
      - 2,621 cells, 1,445 SRAM
      - acq_capture_signoff.rst
+   * - timing ECO on the routed lane
+     - acq_lane
+     - ECO, route, fill, GDS, signoff timing, layout, decks
+     - +8.7
+     - 0
+     - +6.5
+     - 0
+     - pass (36 windows)
+     - 5,142 cells, 702 SRAM
+     - acq_lane_eco.rst
+   * - static drop at the supply entry points
+     - every level
+     - routed, signoff ir
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 0.50%, capture 0.68%, top 5.54%
+     - ir_drop.rst
