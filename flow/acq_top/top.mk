@@ -19,7 +19,7 @@ top_sections.synth = PARTITION VIEWS SYNTHESIS
 top_sections.floorplan = PARTITION VIEWS TIMING CORNERS FLOORPLAN
 top_sections.place = PLACEMENT
 top_sections.cts = CLOCK TREE
-top_files.grt = flow/common/supply_connect.tcl
+top_files.grt = flow/common/supply_connect.tcl flow/acq_top/top.mk
 top_sections.grt = GLOBAL ROUTE
 top_files.route = flow/common/supply_connect.tcl
 top_sections.route = GLOBAL ROUTE DETAILED ROUTE
@@ -73,10 +73,13 @@ build/acq_top/cts.odb: build/acq_top/placed.odb build/acq_top/stamps/cts.sha
 	cp $(top_results)/4_2_repair_shift.odb $@
 
 # The repaired database goes back in as 4_cts.odb, which the global router
-# reads.
+# reads. Its repair loads the slow corner alone. With both loaded, clk_axi
+# took the slow latency up to the divider at the fast corner as well, and
+# repair strung up to eight hold buffers on clk to clk_axi paths that met
+# hold, which then missed setup at SS by 39 ps.
 build/acq_top/grt.odb: build/acq_top/cts.odb build/acq_top/stamps/grt.sha
 	cp $< $(top_results)/4_cts.odb
-	$(call orfs,acq_top) do-5_1_grt
+	$(call orfs,acq_top) CORNERS=slow do-5_1_grt
 	cp $(top_results)/5_1_grt.odb $@
 
 build/acq_top/route.odb: build/acq_top/grt.odb build/acq_top/stamps/route.sha
