@@ -14,10 +14,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 
 # M8 crosses the partitions' M5 straps. Under 10 um a net, the M5 span
 # between two via stacks stays short over the SRAM columns. M8 and M9 carry
-# only power, and at 1.6 um wide the bumps' spread along M9 dropped 3.8% on
-# VDD and 5.5% on VSS against the top's 2%, so they are twice as wide.
-add_pdn_stripe -grid top -layer M8 -width 3.2 -spacing 1.6 -pitch 9.6 -offset 1.2
-add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 1.6 -pitch 9.6 -offset 1.2
+# only power. At 1.6 um wide and a 9.6 um pitch the bumps' spread along M9
+# dropped 3.8% on VDD and 5.5% on VSS against the top's 2%, so the straps
+# take the widest allowed (2.0 um) at a 5.6 um pitch, 2.1 times the metal.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.8 -pitch 5.6 -offset 1.2
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.8 -pitch 5.6 -offset 1.2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
