@@ -587,10 +587,14 @@ module acq_top_tb;
   // AXI PHASE
   bit   phase_check;
 
-  // Gate-level runs start every register at random, so the result port is
-  // judged only once the first reset has acted.
+  // Gate-level runs start every register at random, so the result port and
+  // the design's assertions are judged only once the first reset has acted.
   bit   powered_up;
+
   logic phase_previous;
+
+  initial
+    $assertoff;
 
   always @(posedge probe) begin
     if (phase_check && (axi_phase === phase_previous || $isunknown(axi_phase)))
@@ -854,6 +858,7 @@ module acq_top_tb;
     repeat (12)
       @(negedge clk);
     powered_up = 1;
+    $asserton;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
 
