@@ -199,3 +199,23 @@ wires. Area is standard cells and SRAMs, in um².
      - 
      - lane 0.50%, capture 0.68%, top 5.54%
      - ir_drop.rst
+   * - first full sign-off run, after the ECO
+     - acq_lane
+     - routed, every sign-off check
+     - +8.7
+     - 0
+     - +6.5
+     - 0
+     - pass (36 windows)
+     - 5,142 cells, 702 SRAM
+     - acq_lane_full_signoff.rst
+   * - second route, first full sign-off run
+     - acq_capture
+     - routed, every sign-off check
+     - +2.3
+     - 0
+     - +11.6
+     - 0
+     - pass
+     - 2,630 cells, 1,445 SRAM
+     - acq_capture_route2.rst
