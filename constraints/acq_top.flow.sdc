@@ -29,8 +29,10 @@ set axi_registers [all_registers -clock clk_axi -edge_triggered]
 set_max_delay -ignore_clock_latency 2000 -from $test_mode_port -to $axi_registers
 
 # scan_en is held low in func mode and switches with the 10 ns shift clock,
-# where the shift SDC times its paths. Here its setup gets ten clk cycles,
-# as in shift, and hold stays at the launch edge, so that repair still fixes
-# the shift paths' hold.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# where the shift SDC times its paths. Here its setup gets ten cycles of
+# the capturing clock, and hold stays at the launch edge, so that repair
+# still fixes the shift paths' hold. Both counts are in capture cycles. A
+# hold count in clk cycles put the check on clk_axi registers 9 ns late, and
+# repair strung over fifty hold buffers on scan_en.
+set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+set_multicycle_path -hold -end 9 -from [get_ports scan_en]
