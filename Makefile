@@ -204,17 +204,21 @@ clean:
 
 # SIGN-OFF
 # Builds every level to GDS, ECOs included, then runs the sign-off command
-# on each level and the project's own checks. Every step runs, and the
-# target fails if any of them failed. A level's verdict is OPEN while its
-# misses stand in signoff/pending.
-SIGNOFF_LEVELS := acq_lane acq_capture acq_top
+# on each level and the project's own checks. The partitions are judged
+# side by side, then the top, whose levels check reads their runs. Every
+# step runs, and the target fails if any of them failed. A level's verdict
+# is OPEN while its misses stand in signoff/pending.
+signoff_level = signoff run signoff/$(1).toml -j $(NUM_CORES) > build/logs/signoff_$(1).log 2>&1; \
+  tail -n 3 build/logs/signoff_$(1).log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/logs/signoff_$(1).log
+
 .PHONY: signoff
 signoff: final-acq_lane final-acq_capture final-acq_top
 	mkdir -p build/logs
 	failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) 2>&1 | tee build/logs/signoff_$$level.log; \
-	  grep -Eq '^SIGNOFF (PASS|OPEN)' build/logs/signoff_$$level.log || failed=1; \
-	done; \
+	( $(call signoff_level,acq_lane) ) & lane=$$!; \
+	( $(call signoff_level,acq_capture) ) & capture=$$!; \
+	wait $$lane || failed=1; \
+	wait $$capture || failed=1; \
+	$(call signoff_level,acq_top) || failed=1; \
 	$(MAKE) --no-print-directory -k project-checks $(SCAN_CHECKS) $(FLAT_CHECKS) || failed=1; \
 	exit $$failed
