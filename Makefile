@@ -15,7 +15,9 @@ level_rtl = $(or $(shell jq -r '.files[]' designs/$(1).json),$(error no RTL file
 # line. DFFHQx4 has no scan twin, and the scan swap needs DFFHQN flops.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A level's stages run in order, so that make -j builds levels side by side
+# without starting a stage before the one it reads.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 results = build/$(1)/results/asap7/$(1)/base

@@ -56,7 +56,12 @@
     "seconds": 40,
     "instance": "dut.u_capture",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith",
+      "+test=core_reset",
+      "+test=backpressure",
+      "+test=access",
+      "+test=race"
     ],
     "timescale": "1ns/1ps"
   },
