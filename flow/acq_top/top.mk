@@ -91,6 +91,7 @@ build/acq_top/final.odb: build/acq_top/route.odb build/acq_lane/final.gds build/
 	$(call orfs,acq_top) do-finish do-gds
 	cp $(top_results)/6_final.spef build/acq_top/final.spef
 	cp $(top_results)/6_final.gds build/acq_top/final.gds
+	cp $(top_results)/6_final.v build/acq_top/final.v
 	cp $(top_results)/6_final.odb $@
 
 clean-acq_top:
