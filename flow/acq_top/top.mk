@@ -23,12 +23,15 @@ top_files.grt = flow/common/supply_connect.tcl flow/acq_top/top.mk
 top_sections.grt = GLOBAL ROUTE
 top_files.route = flow/common/supply_connect.tcl
 top_sections.route = GLOBAL ROUTE DETAILED ROUTE
+top_files.eco = flow/common/eco.tcl flow/common/eco.mk constraints/acq_top.flow.sdc \
+  constraints/acq_top.ports.tcl
+top_sections.eco = TIMING CORNERS
 
 build/acq_top/stamps/%.sha: FORCE $(PARTITION_VIEWS)
 	@flow/common/stamp.sh $@ flow/acq_top/config.mk "$(top_sections.$*)" $(top_files.$*)
 
 .PHONY: synth-acq_top floorplan-acq_top gp-acq_top place-acq_top cts-acq_top grt-acq_top \
-  route-acq_top final-acq_top clean-acq_top
+  route-acq_top finish-acq_top final-acq_top clean-acq_top
 synth-acq_top: build/acq_top/synth.v
 floorplan-acq_top: $(top_results)/2_floorplan.odb
 gp-acq_top: $(top_results)/3_3_place_gp.odb
@@ -36,6 +39,7 @@ place-acq_top: build/acq_top/placed.odb
 cts-acq_top: build/acq_top/cts.odb
 grt-acq_top: build/acq_top/grt.odb
 route-acq_top: build/acq_top/route.odb
+finish-acq_top: build/acq_top/finish.odb
 final-acq_top: build/acq_top/final.odb
 
 build/acq_top/synth.v: build/acq_top/synth.done ;
@@ -87,12 +91,16 @@ build/acq_top/route.odb: build/acq_top/grt.odb build/acq_top/stamps/route.sha
 	cp $(top_results)/5_route.odb $@
 
 # The GDS takes in the partitions' layouts.
-build/acq_top/final.odb: build/acq_top/route.odb build/acq_lane/final.gds build/acq_capture/final.gds
+build/acq_top/finish.odb: build/acq_top/route.odb build/acq_lane/final.gds build/acq_capture/final.gds
 	$(call orfs,acq_top) do-finish do-gds
-	cp $(top_results)/6_final.spef build/acq_top/final.spef
-	cp $(top_results)/6_final.gds build/acq_top/final.gds
-	cp $(top_results)/6_final.v build/acq_top/final.v
 	cp $(top_results)/6_final.odb $@
+
+# The final database, GDS, netlist and SPEF come from the ECO variant.
+build/acq_top/final.odb: build/acq_top/eco.odb
+	for ext in spef gds v; do \
+	  cp build/acq_top/results/asap7/acq_top/eco/6_final.$$ext build/acq_top/final.$$ext; \
+	done
+	cp build/acq_top/results/asap7/acq_top/eco/6_final.odb $@
 
 clean-acq_top:
 	rm -rf build/acq_top

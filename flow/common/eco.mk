@@ -1,4 +1,10 @@
-ECO_LEVELS := acq_lane
+ECO_LEVELS := acq_lane acq_top
+
+# The top's ECO loads the fast corner alone. With both loaded, clk_axi takes
+# the slow latency up to the divider at the fast corner too, which hides
+# some hold misses and invents others. It repairs the hold misses that the
+# routed top showed at FF, where setup at SS keeps its own margin.
+ECO_CORNERS.acq_top := fast
 
 # Repair margins in ps over the routed database's own extraction. Rerouting
 # the touched nets moves slack by a few ps either way.
@@ -15,7 +21,8 @@ define eco_rules
 eco-$(1): build/$(1)/eco.odb
 
 build/$(1)/eco.odb: build/$(1)/finish.odb build/$(1)/stamps/eco.sha
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(call orfs,$(1)) FLOW_VARIANT=eco $(if $(ECO_CORNERS.$(1)),CORNERS=$(ECO_CORNERS.$(1))) \
+	  run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_ODB=$$< ECO_SPEF=$(call results,$(1))/6_final.spef ECO_SDC=constraints/$(1).flow.sdc \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
