@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan. Each finding below is a failing case that was
-worked through the plan, and the plan was changed as the fix column says. No
+Each finding below is a failing case that was worked through the plan
+before design work, and the plan was changed as the fix column says. No
 requirement was eased. DR-14 to DR-18 came from a second reading of the plan,
 and each was settled in the specification before the affected unit was built.
 The last column names the test or run that covers the finding. A bench run is
@@ -113,7 +112,9 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - serious
      - Each partition's drop run is fed at the top's via-stack landings, and
        the top's M8 pitch over SRAM columns is at most 10 um.
-     - signoff ir on acq_capture and acq_lane with those sources (not run yet)
+     - signoff ir on acq_capture and acq_lane fed at the landings that
+       flow/common/power_sources.py finds in the routed top (runs/ir_drop.rst).
+       The top's M8 pitch is 5.6 um.
    * - DR-12
      - The plan did not say which skew is judged. report_clock_skew adds
        derates and uncertainty, so an 80 ps spread reads about 125 ps.

@@ -1,0 +1,29 @@
+name,figure,value
+acq_capture,bench_grid_cycles,24631
+acq_capture,bench_ramps_per_lane,2
+acq_capture,cell_area_um2,2629.65
+acq_capture,core_area_um2,7523.28
+acq_capture,die_area_um2,7945.52
+acq_capture,excepted_endpoints,0
+acq_capture,exceptions,3
+acq_capture,hold_slack_ns,0.011626
+acq_capture,period_ns,1
+acq_capture,power_mw,32.2498
+acq_capture,setup_slack_ns,0.002345
+acq_capture,synth_cells,19806
+acq_capture,timed_endpoints,4988
+acq_capture,wire_length_um,108730
+acq_lane,bench_grid_cycles,24631
+acq_lane,bench_ramps_per_lane,2
+acq_lane,cell_area_um2,5142.45
+acq_lane,core_area_um2,10397.3
+acq_lane,die_area_um2,10862.9
+acq_lane,excepted_endpoints,0
+acq_lane,exceptions,3
+acq_lane,hold_slack_ns,0.006466
+acq_lane,period_ns,1
+acq_lane,power_mw,21.6874
+acq_lane,setup_slack_ns,0.008709
+acq_lane,synth_cells,39739
+acq_lane,timed_endpoints,7463
+acq_lane,wire_length_um,187604
