@@ -43,6 +43,20 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the block's pins, each through acq_reset_sync"
 
+# AXI4-LITE
+# The responses are OKAY (0) or SLVERR (2), so bit 0 is always low, and the
+# registers are 32 bits wide, so the byte address bits 1:0 are not read
+# (interface notes, AXI4-Lite port).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI responses are OKAY or SLVERR only, so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are word-aligned, so byte address bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

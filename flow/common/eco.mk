@@ -1,10 +1,12 @@
 ECO_LEVELS := acq_lane acq_top
 
-# The top's ECO loads the fast corner alone. With both loaded, clk_axi takes
-# the slow latency up to the divider at the fast corner too, which hides
-# some hold misses and invents others. It repairs the hold misses that the
-# routed top showed at FF, where setup at SS keeps its own margin.
-ECO_CORNERS.acq_top := fast
+# The top's ECO runs one session a corner, slow then fast, each on the
+# last one's database. With both loaded, clk_axi takes the slow latency up
+# to the divider at the fast corner too, which hides some hold misses and
+# invents others. The slow session also repairs slew, which the routed top
+# broke on 21 pins at SS (0.37 ns against 0.32).
+ECO_SESSIONS.acq_top := slow fast
+ECO_REPAIR_DESIGN.acq_top := 1
 
 # Repair margins in ps over the routed database's own extraction. Rerouting
 # the touched nets moves slack by a few ps either way.
@@ -21,10 +23,15 @@ define eco_rules
 eco-$(1): build/$(1)/eco.odb
 
 build/$(1)/eco.odb: build/$(1)/finish.odb build/$(1)/stamps/eco.sha
-	$(call orfs,$(1)) FLOW_VARIANT=eco $(if $(ECO_CORNERS.$(1)),CORNERS=$(ECO_CORNERS.$(1))) \
-	  run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_ODB=$$< ECO_SPEF=$(call results,$(1))/6_final.spef ECO_SDC=constraints/$(1).flow.sdc \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	input=$$<; \
+	for corners in $(or $(ECO_SESSIONS.$(1)),all); do \
+	  $(call orfs,$(1)) FLOW_VARIANT=eco $$$$([ $$$$corners = all ] || echo CORNERS=$$$$corners) \
+	    run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$corners \
+	    ECO_ODB=$$$$input ECO_SPEF=$(call results,$(1))/6_final.spef ECO_SDC=constraints/$(1).flow.sdc \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_REPAIR_DESIGN=$(or $(ECO_REPAIR_DESIGN.$(1)),0) || exit 1; \
+	  input=build/$(1)/results/asap7/$(1)/eco/6_1_fill.odb; \
+	done
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp build/$(1)/results/asap7/$(1)/eco/6_final.odb $$@
 endef

@@ -55,6 +55,9 @@ remove_fillers
 global_route -start_incremental
 set original [snapshot $block]
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set repaired [snapshot $block]
