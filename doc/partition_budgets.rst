@@ -192,8 +192,9 @@ Timing views
 ------------
 
 The top reads each partition through a LEF and a Liberty view for each of
-SS, TT and FF, written from the partition's clock tree database by
-``make abstract-LEVEL`` (``ABSTRACT_STAGE`` names another stage). Each corner
+SS, TT and FF, written from the partition's final routed database and its
+extracted parasitics by ``make abstract-LEVEL`` (``ABSTRACT_STAGE`` names
+an earlier stage, whose parasitics are then estimated). Each corner
 is written in a session of its own, because with several loaded the fast
 view gets the slow clock-to-Q. CI writes the views from global placement,
 since the top's synthesis and floorplan only need their ports and outline.
@@ -202,3 +203,73 @@ The views come from the flow SDC with clk left undriven, because
 write_timing_model adds the clock driver's delay to every arc, and the top
 drives the clock pin itself. The views include the partition's own clock
 latency, so the top balances its clock pins against them.
+
+Check against the flat run
+--------------------------
+
+The flat run of the routed levels (``checks/flat_timing.sh``, with the
+worst slack through each group of partition pins from
+``checks/boundary_report.tcl``) gives these worst paths across the
+boundaries. Setup is at SS and hold at FF, in ps, on the top after its
+first ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup slack
+     - hold slack
+     - worst setup path
+   * - acq_lane bc_* (from capture)
+     - +201.8
+     - +68.0
+     - capture's bc_last register to a lane's input register
+   * - acq_lane hyp_*
+     - +275.2
+     - +56.6
+     - sequencer's hyp_step to a lane's step register
+   * - acq_lane tbl_*
+     - +298.8
+     - +75.2
+     - register file's table data to a lane's write data register
+   * - acq_lane lres_*
+     - +22.1
+     - +54.6
+     - a lane's lres_tbl_valid to the enable of the top's reply clock gate
+   * - acq_capture fft_*
+     - +25.3
+     - +21.0
+     - top pin to capture's input register
+   * - acq_capture cap_* from the sequencer
+     - +243.9
+     - +99.2
+     - sequencer's cap_claim to capture's newest_fresh
+   * - acq_capture cap_* to the top
+     - +200.6
+     - +64.2
+     - capture's cap_drop to the top's drop counter
+
+Every boundary path has positive slack, and every budget held. The lanes'
+inputs leave 200 to 300 ps unused, because each lands on a register at the
+pin and the channel is shorter than the 350 ps planned. The lanes' result
+port is the tight one, because the top decodes lres_tbl_valid into the
+enable of a clock gate, whose setup is larger than a flip-flop's.
+
+Rebudget
+--------
+
+From the flat run we move the unused time to where the paths need it:
+
+- acq_lane bc_*, hyp_*, tbl_* in: max 670 to 770 ps. The lane keeps 200 ps,
+  which is four times what its pin-to-register routes use.
+- acq_lane lres_* out: max 670 to 620 ps. The top's decode and clock-gate
+  setup get 50 ps more, and the lane's register at the pin still has
+  330 ps.
+- acq_capture fft_* and the cap_* groups stay as they are. The FFT input
+  path is set by the top pin's 650 ps, and the cap_* paths have 200 ps
+  left on either side.
+
+The present layouts were built with the first budgets, and they meet both.
+The new figures go into constraints/acq_lane.ports.tcl and the lane's
+[[timing.port]] entries with the lane's next build, because a change of its
+constraints reruns the lane from synthesis.
