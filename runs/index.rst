@@ -219,3 +219,23 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - 2,630 cells, 1,445 SRAM
      - acq_capture_route2.rst
+   * - first route, both corners at global route
+     - acq_top
+     - route, fill, GDS
+     - -39.4 (flow report)
+     -
+     -
+     - 0
+     - not run
+     - top cells
+     - acq_top_route.rst
+   * - second route, ECO in two sessions, first full sign-off run
+     - acq_top
+     - routed, every sign-off check
+     - +1.5 (flat)
+     - 0
+     - +1.6 (flat)
+     - 0
+     - 2 rules in the power via stacks
+     - top cells, 7.1% hold buffers
+     - acq_top_route.rst

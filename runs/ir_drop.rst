@@ -158,3 +158,36 @@ script. The part that the single node adds cannot be taken out by the grid.
 
 Not checked here: the current density in the via stacks, and the top on a
 database built with the renamed nets.
+
+Second grid
+-----------
+
+After the first routed top, the top's M8 and M9 straps went from 1.6 um at
+a 9.6 um pitch to 2.0 um (the widest M8 allows) at 5.6 um, and the points
+were generated again from the routed top (``build/acq_top/final.odb``). The
+lanes then get 13 or 14 landing rows a net instead of 7 or 8. Each level's
+full sign-off run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drop
+     - limit
+     - run
+   * - acq_lane
+     - 0.37%
+     - 1%
+     - build/signoff/acq_lane
+   * - acq_capture
+     - 0.47%
+     - 1%
+     - build/signoff/acq_capture
+   * - acq_top
+     - 2.09% VDD, 3.65% VSS, both in capture's area
+     - 2%
+     - build/signoff/acq_top
+
+The top still misses 2% and stands in signoff/pending. The wider straps
+also gave M6 pads in the M5 to M8 via stacks wider than the deck's 0.64 um
+(M6.W.2), which the top's DRC found.
