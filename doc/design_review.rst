@@ -104,7 +104,8 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - The divider is clocked from its own early tap, so clk_axi sinks land in
        the clk sink window. axi_phase comes from a second toggle flip-flop on
        the ordinary tree.
-     - Flat timing at SS and FF with the clock report (not run yet)
+     - Flat timing at SS and FF with the clock report: clk_axi sinks 362 to
+       381 ps and clk sinks 337 to 402 ps at SS (mean arrival) (runs/acq_top_route.rst)
    * - DR-11
      - A partition fed over its M5 pins sees no drop along M5, and the top
        stops at the via-stack landings, so a 1.2% drop over a 2 mW SRAM was
@@ -122,7 +123,9 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - Skew is the arrival spread per clock at each corner, SRAM pins
        included. We design for 50 ps in a partition and 60 ps flat, and the
        clock report gives both figures.
-     - Flat timing clock report (not run yet)
+     - Flat timing clock report: arrival spread 64.9 ps (clk) and 19.3 ps
+       (clk_axi) at SS, report_clock_skew 307.8 ps and 144.7 ps, which is
+       open in signoff/pending (runs/acq_top_route.rst)
    * - DR-13
      - At 0.11 um² a cell, with scan flops 25% larger, lanes would reach 62%
        and capture 59%.
