@@ -11,69 +11,82 @@ at 1.0 GHz as a top level (AXI4-Lite registers, sequencer, peak search,
 CORDIC, clock distribution), one capture partition with four 128x64 SRAMs, and
 one lane partition with a 256x64 SRAM placed four times.
 
-![The placed design: capture on the west, the four lanes, the top strip along the north edge](runs/layout_placed.png)
+![The routed top: capture on the west, the four lanes, the top strip along the north edge and the broadcast channel between the lane rows](runs/acq_top_routed.png)
 
-The picture shows the top's placement (commit 3381bff) with the routed
-partitions' cells (commit 06915ee), drawn by
-`flow/common/placement_picture.py`. Each colour is one unit of its level,
-and a gate takes the colour of the register it feeds: in the lanes the
-correlator is green and the two ramp units blue and orange, in capture the
-products are olive and the input registers pink along the west edge, and the
-top's units line the north edge. SRAMs are dark grey.
+The picture is the routed top's GDS with the partitions' layouts merged in,
+drawn by `flow/common/gds_picture.py` with the M8 and M9 power straps left
+out. The SRAMs are the black blocks: four in capture's east half and one in
+each lane, mirrored in the south row. Pictures of each partition are in
+runs/.
 
-The design is not signed off. Every level has been placed on its designed
-floorplan and has a clock tree, both partitions have been globally routed,
-and both partitions have been routed to GDS and run through sign-off's
-timing, layout and deck checks once. The lane misses setup by 10.3 ps and
-capture misses hold by 2.0 ps and has two routing markers; everything else in
-those groups passes at both. The top's routing, flat timing and the full
-sign-off of every level are the next work.
+The design is not signed off. Both partitions pass sign-off (SIGNOFF PASS).
+The top is routed to GDS and has been through every sign-off check, which it
+fails on its static drop, slew at ten pins and two DRC rules in its power via
+stacks. Every miss stands in signoff/pending with its figure. The RTL is
+frozen at commit 9c71329, the last change to rtl/. The figures below come
+from builds of commit b85a37f, and later commits change only documents, run
+records and signoff/pending.
 
 ## Targets and results
 
-Figures are at SS (0.63 V, 100 C) for setup and FF for hold, from the flow's
-own timing with estimated parasitics, not extracted ones.
-Figures that rest on the fakeram SRAMs' typical-only model are estimates.
+Figures are at SS (0.63 V, 100 C) for setup and FF for hold, from sign-off's
+timing with extracted parasitics unless the row says otherwise. Figures that
+rest on the fakeram SRAMs' typical-only model are estimates. The run record
+under runs/ says how each figure was made.
 
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
-| core clock | 1.0 GHz | setup WNS: lane -10.3 ps routed (sign-off timing), capture +3.1 ps routed (sign-off timing), top +5.3 ps after its second clock tree | acq_lane first sign-off run, acq_capture detailed route and first sign-off run, Top-level clock tree, second round | 06915ee, 2739029 |
-| hold | met at FF | lane +6.5 ps routed (sign-off timing, func and shift), capture -2.0 ps routed on one SRAM pin (sign-off timing); top +5.2 ps in func and -2.7 ps in shift on 22 FFT inputs after its second clock tree (open) | acq_lane first sign-off run, acq_capture detailed route and first sign-off run, Top-level clock tree, second round | 06915ee, 2739029 |
-| AXI clock | 500 MHz, divided from clk | clk_axi sinks 403 to 416 ps from the clk pin; AXI paths met in the top's setup figure | Top-level clock tree, second round | 2739029 |
-| grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | f6c4c9c |
-| cells | about 118,000 | 185,037 at synthesis (4 x 39,739 + 19,860 + 7,221) | First synthesis | 20a54f2, 3381bff |
-| utilization | capture 52%, lanes 54% | 52.7%, 54.5% after global placement | First placement of the partitions | 20a54f2 |
-| SLVT share | at most 25% of cells | lane 17.6%, capture 20.5%, top 10.0% | acq_lane clock tree, acq_capture clock tree, Top-level clock tree, second round | 06915ee, 2739029 |
-| insertion delay | 595 ps clk, 714 ps clk_axi | top sinks 394 to 430 ps, clk_axi sinks up to 416 ps (flat figure not measured) | Top-level clock tree, second round | 2739029 |
-| skew | 100 ps flat | lane 14.5 ps and capture 20.2 ps routed (sign-off), top 36 ps at SS (flat figure not measured) | acq_lane first sign-off run, acq_capture detailed route and first sign-off run, Top-level clock tree, second round | 06915ee, 2739029 |
-| hold buffers | under 8% of cell area | lane 2.0%, capture 3.8%, top 6.6% of its own cell area (flat figure not measured) | acq_lane clock tree, acq_capture clock tree, Top-level clock tree, second round | 06915ee, 2739029 |
-| channels | at most 12 um | 8.0, 10.0 and 8.1 um | Top-level placement on the partitions' views | 3381bff |
-| IR drop | 1% a partition, 2% top | lane 0.33% and capture 0.45%, fed at their M5 pins (not yet at the top's via-stack landings); top not measured | acq_lane first sign-off run, acq_capture detailed route and first sign-off run | 06915ee |
-| FFT, result, AXI budgets | 650, 450, 900 ps | constrained from the mean clock arrival; worst FFT input +140.6 ps at top placement | Top-level placement on the partitions' views | 3381bff |
+| sign-off | SIGNOFF PASS at every level | acq_lane PASS, acq_capture PASS; acq_top FAIL on static drop, slew at 10 pins and two DRC rules in the power via stacks, all in signoff/pending | acq_lane first full sign-off run, acq_capture second route, acq_top routing, ECO and first full sign-off run | b85a37f |
+| core clock | 1.0 GHz at SS | setup: lane +8.7 ps, capture +2.3 ps, top +20.9 ps on the partitions' views; flat across all levels +1.5 ps | as above | b85a37f |
+| hold | met at FF, func and shift | lane +6.5 ps, capture +11.6 ps, top +1.6 ps (func) and +1.6 ps (shift); flat +1.6 ps | as above | b85a37f |
+| AXI clock | 500 MHz, divided from clk | clk_axi insertion 413.9 ps at SS, arrival spread 19.3 ps (flat) | acq_top routing, ECO and first full sign-off run | b85a37f |
+| grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | b85a37f |
+| cells | about 118,000 | 174,199 over all levels by sign-off's count (185,037 at synthesis), open as a planning miss | as above | b85a37f |
+| utilization | capture 52%, lanes 54% | 54.7%, 56.5% routed (within 3 points) | as above | b85a37f |
+| channels | at most 12 um | 8.0, 10.0 and 8.1 um | acq_top routing, ECO and first full sign-off run | b85a37f |
+| SLVT share | at most 25% of cells | lane 19.1%, capture 19.3%, top 8.3% | as above | b85a37f |
+| hold buffers | under 8% of cell area | lane 2.1%, capture 4.0%, top 7.1% of each level's own cell area | as above | b85a37f |
+| insertion delay | 595 ps clk, 714 ps clk_axi | 434.5 ps and 413.9 ps at SS (flat) | acq_top routing, ECO and first full sign-off run | b85a37f |
+| skew | 100 ps | arrival spread 64.9 ps (clk) and 19.3 ps (clk_axi) at SS, registers and SRAM pins; report_clock_skew 307.8 ps and 144.7 ps, open | as above | b85a37f |
+| IR drop | 1% a partition, 2% top | lane 0.37%, capture 0.47% fed at the top's via-stack landings; top 3.65% on VSS, open | static drop at the supply entry points | b85a37f |
+| power | | top 122.0 mW on the workload with the partitions' own runs (lane 21.7 mW each, capture 32.2 mW) | as above | b85a37f |
+| coverage | 90% of lines and branches | 99.7% and 99.3% at the top | bench, in CI | b85a37f |
+| mutants | 85% drawn, 70% control | top 100.0% and 95%, lane 93.3% and 90%, capture 93.3% and 100% | tb/README.rst | b85a37f |
+| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | checks/scan_flush.sh | b85a37f |
+| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, in CI | b85a37f |
 
-The testbench passes all twelve runs on the RTL. Sign-off of the RTL gives
-coverage of 99.7% of lines and 99.3% of branches, and catches 30 of 30 drawn
-mutants and 19 of 20 in control logic (signoff run on commit f6c4c9c).
+The testbench passes all twelve runs on the RTL and, in each level's gate-level
+runs, on the synthesized and the final netlists from three random starts and
+from all ones.
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and its
-cases, the RTL of every level, the testbench (all runs pass, with coverage
-and mutants at their bars), constraints by mode, and placement of every level
-on its designed floorplan within 50 ps of the period at SS.
+Closed: the specification and interface, the reference model and its cases,
+the RTL of every level (frozen, see below), the testbench, constraints by
+mode, and every level routed to GDS. acq_lane and acq_capture pass every
+sign-off check (SIGNOFF PASS) on their final databases. The top passes
+timing, hold, crossings, equivalence, gate-level simulation, coverage,
+mutants, LVS, routing and the levels check. The flat run across all levels
+meets setup at SS and hold at FF, and every chain flushes at every level.
 
-Open:
+RTL freeze: the RTL is frozen at commit 9c71329. The runs of this pass called
+for one RTL change (capture's bank-rule assertion waits for the first reset,
+because gate-level sign-off starts every register at random); the other
+faults they found were in the testbench and the flow.
 
-- Routing and GDS of the top, the first full sign-off of each level (the
-  partitions' runs covered timing, layout and decks), flat timing, the clock
-  report, and IR drop fed at the top's via-stack landings.
-- Capture misses hold by 2.0 ps at FF on one SRAM write-data pin and has two
-  M4 spacing markers where the two SRAMs of a bank abut.
-- The lane misses setup by 10.3 ps after detailed route in its 16 by 8
-  partial-product stages. Booth encoding made it worse (see the run record
-  on Booth multipliers), so the fix is a shorter first multiply stage.
-- The top's clock tree misses shift-mode hold at FF by 2.7 ps on 22 FFT
-  inputs, which are kept out of hold repair to protect their setup.
+Open, each with its figure in signoff/pending:
+
+- Static drop at the top: 2.09% on VDD and 3.65% on VSS against 2%, worst
+  in capture's area, fed at an assumed 50 um bump array.
+- Ten pins at the top over the 0.32 ns slew limit at SS (worst 0.341 ns),
+  left by the ECO's slow session.
+- Two DRC rules at the top (M6.W.2 and V7.M7.EN.1) in the M5 to M8 power
+  via stacks, whose M6 pads take the 2.0 um width of the M8 straps.
+- report_clock_skew reads 307.8 ps (clk) and 144.7 ps (clk_axi) at SS
+  against 100 ps, on pairs of a register and a clock gate. The arrival
+  spread at registers and SRAM pins is 64.9 ps and 19.3 ps.
+- The lane's rebudget from the flat run (partition budgets, section
+  Rebudget) goes into its constraints with its next build.
 - The design has 185,037 cells at synthesis against the planned 118,000,
   because the lane is 1.6 times its estimated area, so the outline is
   362 x 178 um rather than 300 x 150 um.
@@ -81,6 +94,10 @@ Open:
   at floorplan, rather than their synthesized netlists, because the shift
   constraints name the scan flip-flops' SE pins, which exist only after the
   scan swap.
+- `make signoff` has not yet run to its end in one go. Started on a clean
+  clone of commit a2cb4df, it rebuilt both partitions, the lane's ECO
+  included, to netlists and slow and fast timing views identical to the
+  builds above before this pass closed.
 
 ## Layout of the repository
 
@@ -110,6 +127,16 @@ off.
   of the RTL and testbench (lock, design, bench, coverage, mutants), acq_lane
   through global placement with the floorplan checks, and the early
   constraint check of every level.
-- `make place-acq_lane`, `make place-acq_capture` and `make place-acq_top`
-  build each level through detailed placement.
+- `make final-LEVEL` builds a level to its final database and GDS, ECO
+  included, under build/LEVEL/ (`synth-`, `floorplan-`, `place-`, `cts-`,
+  `grt-`, `route-` and `abstract-LEVEL` stop earlier). The top builds the
+  partitions' views first.
+- `make signoff` builds every level from a clean checkout to GDS, runs
+  `signoff run` on each level and then the project's own checks: four-state
+  reset simulation, scan flush through every chain of every level, flat
+  timing with the clock report at SS and FF, channel widths, utilization,
+  Vt mix and hold-buffer area. It takes several hours.
+- `make project-checks`, `make check-scan-flush-LEVEL` and
+  `make check-flat-timing-slow` (or `-fast`) run those checks alone on the
+  built databases.
 - `python3 model/gen_cases.py` regenerates tests/cases/.
