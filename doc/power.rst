@@ -6,8 +6,10 @@ that sign-off uses for power. Each partition (acq_lane, acq_capture) has
 M1 and M2 rails under its rows and VDD/VSS pairs of M5 straps, 0.12 um wide
 at a 5.4 um pitch, running north-south over the whole core and over its
 SRAMs. These M5 straps are the partition's supply pins. The top carries
-M8 straps (east-west) and M9 straps (north-south), 1.6 um wide and 1.6 um
-apart, so each net has one strap of each layer every 9.6 um. Via stacks from
+M8 straps (east-west) and M9 straps (north-south), 2.0 um wide (the widest
+M8 allows) and 0.8 um apart, so each net has one strap of each layer every
+5.6 um. The first routed top had 1.6 um straps at a 9.6 um pitch, and the
+figures for that grid are kept below for comparison. Via stacks from
 M8 land on the partitions' M5 pins wherever an M8 strap of a net crosses an
 M5 pin of the same net. The top strips and channels have M5 straps of their
 own at 5.4 um.
@@ -48,23 +50,26 @@ gets no landing for a net.
      - taken from
    * - acq_lane
      - M5
-     - 208 (8 rows of 26)
-     - 182 (7 rows of 26)
-     - u_lane2 (MX), the sparsest copy
+     - 364 (14 rows of 26)
+     - 338 (13 rows of 26)
+     - u_lane0 (R0), the sparsest copy
    * - acq_capture
      - M5
-     - 150 (15 rows of 10)
-     - 150 (15 rows of 10)
+     - 250
+     - 260
      - u_capture
    * - acq_top
      - M9
-     - 60 under 21 bumps
-     - 91 under 32 bumps
+     - 171 under 21 bumps
+     - 264 under 32 bumps
      - bump array below
 
 The lanes are placed four times. The north row (u_lane0, u_lane1) is upright
 and the south row (u_lane2, u_lane3) mirrored about the x axis, so the M8
-straps cross the two rows at different heights. The upright copies get 8
+straps cross the two rows at different heights. With the second grid the
+upright copies have the fewest VSS landings (13 rows against 14), so the
+lane's run takes u_lane0's set. The rest of this paragraph is about the
+first grid. The upright copies got 8
 landing rows of each net. In the mirrored copies the lowest VSS strap of the
 top (die y 2.56 to 4.16 um) overlaps the ends of the lane's M5 pins by only
 0.93 um and gets no via stack, which leaves 7 VSS rows, with the farthest
@@ -130,6 +135,34 @@ top's configuration gives each copy the power of its own run
 Results
 -------
 
+Second grid, from each level's full sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drop
+     - limit
+     - worst at
+     - run
+   * - acq_lane
+     - 0.37%
+     - 1%
+     -
+     - build/signoff/acq_lane
+   * - acq_capture
+     - 0.47%
+     - 1%
+     -
+     - build/signoff/acq_capture
+   * - acq_top
+     - 2.09% VDD (14.6 mV), 3.65% VSS (25.6 mV)
+     - 2%
+     - inside u_capture, near its mid-height
+     - build/signoff/acq_top
+
+First grid:
+
 .. list-table::
    :header-rows: 1
 
@@ -163,30 +196,25 @@ Results
      - build/so_ir_top_edge
 
 Power is in the typical corner on the workload run, and SRAM figures are
-estimates that rest on the limits' SRAM power. The top's figures come from a
-copy of its database in which seven nets of the clock tree's delay chain were
-renamed, because their names equal their buffers' names and the netlist for
-the workload cannot be read otherwise. The flow names them apart now.
+estimates that rest on the limits' SRAM power. The first grid's top figures
+come from a copy of its database in which seven nets of the clock tree's
+delay chain were renamed, because their names equal their buffers' names and
+the netlist for the workload cannot be read otherwise. The flow names them
+apart now.
 
-The top misses its 2% for two reasons:
+The top misses its 2% with both grids, for two reasons found in the first
+grid's current and voltage files:
 
 - The solver hangs a partition's whole current on one node of each M5 pin
   strap, at the partition's mid-height. Capture's 46 mA then leaves the grid
-  through the 0.12 um wide M5 between the nearest via stacks (1.8 um south
-  and 6.5 um north of it) and that node, which alone drops 18 to 40 mV on
-  VSS. In the layout the current enters along the
-  whole strap, and the partition's own run already counts the drop along M5
-  between landings. So the top's figure at a partition overstates the drop
-  and counts M5 twice. The lanes' nodes read 1.3 to 2.3%, mostly for the
-  same reason.
+  through the 0.12 um wide M5 between the nearest via stacks and that node.
+  In the layout the current enters along the whole strap, and the
+  partition's own run already counts the drop along M5 between landings. So
+  the top's figure at a partition overstates the drop and counts M5 twice.
 - Capture draws 32.2 mW on 7,950 um² (4 W/mm², twice the block's mean),
-  19.4 mW of it in the SRAM column along its east edge. Its current crosses
-  the M8 straps near its mid-height, where the top's own cells at the west
-  edge read 2.19% on VDD. With only pads wholly inside the core (no VSS
-  column at the west edge) they read 3.62% on VSS, and 0.72% with it.
+  19.4 mW of it in the SRAM column along its east edge.
 
-We propose, untested, to widen the top's M8 and M9 straps from 1.6 um to
-3.2 um at the same 9.6 um pitch and 1.6 um spacing in the top's power grid
-script. That halves the mesh resistance to 1.2 ohm/sq and doubles the cuts
-of each via stack. The part of the figure that the solver's single node
-adds cannot be removed by the grid.
+The wider, denser straps of the second grid took the top from 3.78% and
+5.54% to 2.09% and 3.65%. Their via stacks to M5 also have M6 pads wider
+than the deck allows (M6.W.2), which the top's DRC found, so the stacks
+need split cuts or fewer rows before the grid can stay as it is.
