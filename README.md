@@ -20,9 +20,10 @@ each lane, mirrored in the south row. Pictures of each partition are in
 runs/.
 
 The design is not signed off. Both partitions pass sign-off (SIGNOFF PASS).
-The top is routed to GDS and has been through every sign-off check, which it
-fails on its static drop, slew at ten pins and two DRC rules in its power via
-stacks. Every miss stands in signoff/pending with its figure. The RTL is
+The top is routed to GDS and has been through every sign-off check. Its
+verdict is SIGNOFF OPEN: 27 checks pass, and its static drop, slew at ten
+pins and two DRC rules in its power via stacks miss. Every miss stands in
+signoff/pending with its figure. The RTL is
 frozen at commit 9c71329, the last change to rtl/. The figures below come
 from builds of commit b85a37f, and later commits change only documents, run
 records and signoff/pending.
@@ -36,7 +37,7 @@ under runs/ says how each figure was made.
 
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | acq_lane PASS, acq_capture PASS; acq_top FAIL on static drop, slew at 10 pins and two DRC rules in the power via stacks, all in signoff/pending | acq_lane first full sign-off run, acq_capture second route, acq_top routing, ECO and first full sign-off run | b85a37f |
+| sign-off | SIGNOFF PASS at every level | acq_lane PASS, acq_capture PASS; acq_top OPEN (27 checks pass; static drop, slew at 10 pins and two DRC rules in the power via stacks stand in signoff/pending) | acq_lane first full sign-off run, acq_capture second route, acq_top routing, ECO and first full sign-off run | b85a37f |
 | core clock | 1.0 GHz at SS | setup: lane +8.7 ps, capture +2.3 ps, top +20.9 ps on the partitions' views; flat across all levels +1.5 ps | as above | b85a37f |
 | hold | met at FF, func and shift | lane +6.5 ps, capture +11.6 ps, top +1.6 ps (func) and +1.6 ps (shift); flat +1.6 ps | as above | b85a37f |
 | AXI clock | 500 MHz, divided from clk | clk_axi insertion 413.9 ps at SS, arrival spread 19.3 ps (flat) | acq_top routing, ECO and first full sign-off run | b85a37f |
