@@ -108,3 +108,29 @@ against a clock gate: the divider's enable register against the divider's
 own clock gate, which has an early tap of its own by design, and AXI
 registers against the register file's clock gates. The arrival spread over
 all registers and SRAM clock pins is 64.9 ps at SS and 54.5 ps at FF.
+
+Sign-off
+--------
+
+The full run on the ECO's database (``build/signoff/acq_top``), with the
+misses in signoff/pending:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  levels       2 of 2 items passed
+   OPEN  electrical   11 of 13 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  drc          3 of 5 items passed
+         rule/M6.W.2: 819 of 'Max. vertical width of M6 : 640nm'
+         rule/V7.M7.EN.1: 157 of 'Min. enclosure of V7 by M7 on at least
+         two opposite sides : 11nm'
+         note: the deck ran on 134 of the die's 666 windows
+   SIGNOFF OPEN acq_top (not signed off): 27 passed; open: ir, drc, electrical
+
+Setup is +20.9 ps at SS and hold +1.6 ps at FF in func and shift, timed on
+the partitions' views. The top draws 122.0 mW on the workload with each
+partition's own run. Its first run, before the allow entries, also failed
+structure on the AXI response's constant bit 0 and the unread byte address
+bits 1:0, which the interface notes define.
