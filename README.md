@@ -98,7 +98,10 @@ Open, each with its figure in signoff/pending:
 - `make signoff` has not yet run to its end in one go. Started on a clean
   clone of commit a2cb4df, it rebuilt both partitions, the lane's ECO
   included, to netlists and slow and fast timing views identical to the
-  builds above before this pass closed.
+  builds above. Their sign-off there passed every check but record, because
+  runs/signoff.csv got their rows in a later commit. That commit builds the
+  top without its ECO stage, and the run was still on the top when this
+  pass closed.
 
 ## Layout of the repository
 
