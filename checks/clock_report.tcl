@@ -79,9 +79,53 @@ foreach pin $gate_pins {
 if {![llength $gate_clock_pins]} {
   lappend problems "no clock gate CLK pins found"
 }
+
+# CLOCK GENERATOR
+# The register behind the enable of the gate that makes a generated clock
+# (the divider's toggle register) belongs to that clock's source. The
+# clocking plan puts it on the divider's early tap with its gate, so it is
+# listed with its arrival and kept out of the judged spread and pairs.
+set generator_pins {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} continue
+  set enables {}
+  foreach source [$clock sources] {
+    foreach pin [get_pins -quiet -of_objects [$source instance] -filter "direction==input"] {
+      if {[$pin port_name] eq "ENA"} {
+        lappend enables $pin
+      }
+    }
+  }
+  if {![llength $enables]} {
+    lappend problems "[get_name $clock]: no clock gate enable at its source"
+    continue
+  }
+  set found 0
+  foreach start [sta::find_fanin_pins $enables 1 1 0 0 0 0] {
+    if {[$start is_top_level_port]} continue
+    foreach pin [get_pins -quiet -of_objects [$start instance] -filter "direction==input"] {
+      if {[$pin port_name] eq "CLK"} {
+        dict set generator_pins [get_full_name $pin] [get_name $clock]
+        incr found
+      }
+    }
+  }
+  if {!$found} {
+    lappend problems "[get_name $clock]: no register behind its clock gate enable"
+  }
+}
+
 foreach {kind pins} [list sink [all_registers -clock_pins] gate $gate_clock_pins] {
   foreach pin $pins {
     if {$kind eq "sink" && [string match ICG* [[[$pin instance] cell] name]]} {
+      continue
+    }
+    if {$kind eq "sink" && [dict exists $generator_pins [get_full_name $pin]]} {
+      foreach {clock arrival} [clock_arrivals $pin] {
+        puts [format "clock report %s: generator register %s early %.1f late %.1f ps (source of %s, not judged)" \
+          $clock [get_full_name $pin] [dict get $arrival min] [dict get $arrival max] \
+          [dict get $generator_pins [get_full_name $pin]]]
+      }
       continue
     }
     set arrivals [clock_arrivals $pin]

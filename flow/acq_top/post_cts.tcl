@@ -322,53 +322,67 @@ foreach gate [$block getInsts] {
     [$gate getName] [llength $sinks] [llength $groups] [llength $tree] $x $y]
   incr branch_gates
 }
+
+# LONG LEAVES
+# The tree builder put the few registers at the east end of the top strip
+# on one leaf with others up to 130 um away, which missed the clock slew
+# limit at TT and clocked them 20 ps after the rest. A leaf whose loads
+# span more than 60 um is split into groups, and every group but the one
+# nearest the leaf buffer gets a copy of that buffer among its loads, fed
+# from the same net.
+set leaf_span 60.0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend points [concat [pin_location $iterm] [list $iterm]]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $leaf_span} continue
+  set groups [point_groups $points [expr {int(ceil($span / $leaf_span))}]]
+  lassign [pin_location [$leaf findITerm A]] leaf_x leaf_y
+  set nearest 0
+  set best Inf
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [centre [lindex $groups $index]] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  set input [[$leaf findITerm A] getNet]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} continue
+    set group [lindex $groups $index]
+    set name "[$leaf getName]_split_$index"
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set split [odb::dbNet_create $block ${name}_clock]
+    $split setSigType CLOCK
+    lassign [centre $group] x y
+    $buffer setLocation [expr {int([ord::microns_to_dbu $x])}] [expr {int([ord::microns_to_dbu $y])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $split
+    foreach point $group {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect $split
+    }
+    puts [format "cts: %-28s %3d of %d loads over %.0f um moved to %s at %7.2f %7.2f" [$net getName] \
+      [llength $group] [llength $points] $span $name $x $y]
+  }
+}
 global_connect
 estimate_parasitics -placement
 
-# CLOCK GATES
-# The tree builder balances gated branches only coarsely, and one gated
-# group came out 170 ps after the rest. Each gate below the divider moves up
-# the tree one level at a time while that brings its registers nearer the
-# mean of the other registers of its clock.
-# A gate stays below the top tree's roots, since the delay chain that
-# follows goes in ahead of them. With one buffer level below it, one gate
-# climbed to the port net and came out 175 ps before its neighbours.
-set root_nets [list [$clock_net getName] [get_full_name [get_nets -of_objects [lindex $top_roots 0]]]]
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq [$divider_inst getName]} continue
-  set times [sink_times]
-  set sinks {}
-  foreach name [gated_sinks $gate] {
-    if {[dict exists $times $name]} {
-      lappend sinks $name
-    }
-  }
-  if {![llength $sinks]} continue
-  set domain [expr {[lindex $sinks 0] in $::axi_sinks ? "axi" : "top"}]
-  set input [$gate findITerm CLK]
-  set offset [expr {[mean [lmap name $sinks {dict get $times $name}]] - [sink_mean $domain $sinks]}]
-  set levels 0
-  while {[set parent [parent_net [$input getNet]]] ne "NULL"} {
-    if {[$parent getName] in $root_nets} break
-    set net [$input getNet]
-    $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    set times [sink_times]
-    set moved [expr {[mean [lmap name $sinks {dict get $times $name}]] - [sink_mean $domain $sinks]}]
-    if {abs($moved) >= abs($offset)} {
-      $input disconnect
-      $input connect $net
-      estimate_parasitics -placement
-      break
-    }
-    set offset $moved
-    incr levels
-  }
-  puts [format "cts: %-40s up %d levels, %+6.1f ps from the other registers" [$gate getName] $levels $offset]
-}
-
-# DELAY CHAINS
+# DELAY BUFFERS
 # Buffers go in one at a time ahead of the loads, at the given place,
 # while the measured mean stays more than 8 ps short of its target. One
 # BUFx2 adds about 25 ps at SS, so with window set a buffer that would
@@ -409,6 +423,114 @@ proc delay_until {name loads measure target location {window 0}} {
   return $loads
 }
 
+# LEAF BALANCE
+# After routing, the tree builder's leaves in the top strip spread over
+# 75 ps at SS, those of the east half and of the split groups latest. A
+# leaf more than 12 ps from the mean of the top's clk registers moves up
+# the tree one level at a time while that brings it nearer, and a leaf
+# that is early gets delay buffers ahead of it. Two passes catch the
+# change that each move makes to its neighbours' load.
+set root_nets [list [$clock_net getName] [get_full_name [get_nets -of_objects [lindex $top_roots 0]]]]
+
+proc leaf_sinks {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend names [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $names
+}
+
+proc names_mean {names} {
+  set times [sink_times]
+  return [mean [lmap name $names {dict get $times $name}]]
+}
+
+set leaf_window 12.0
+foreach pass {1 2} {
+  set times [sink_times]
+  set target [sink_mean top]
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set input [$leaf findITerm A]
+    set names {}
+    foreach name [leaf_sinks [[$leaf findITerm Y] getNet]] {
+      if {[dict exists $times $name]} {
+        lappend names $name
+      }
+    }
+    if {![llength $names]} continue
+    set offset [expr {[names_mean $names] - $target}]
+    set levels 0
+    while {$offset > $leaf_window && [set parent [parent_net [$input getNet]]] ne "NULL"} {
+      if {[$parent getName] in $root_nets} break
+      set net [$input getNet]
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+      set moved [expr {[names_mean $names] - $target}]
+      if {abs($moved) >= abs($offset)} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set offset $moved
+      incr levels
+    }
+    if {$offset < -$leaf_window} {
+      delay_until [string map {clkbuf_ balance_} [$leaf getName]] [get_pins [$leaf getName]/A] \
+        [list names_mean $names] $target [pin_location $input] 1
+      set offset [expr {[names_mean $names] - $target}]
+    }
+    puts [format "cts: pass %d %-36s up %d levels, %+6.1f ps from the top's mean" $pass [$leaf getName] $levels $offset]
+    set times [sink_times]
+  }
+}
+
+# CLOCK GATES
+# The tree builder balances gated branches only coarsely, and one gated
+# group came out 170 ps after the rest. Each gate below the divider moves up
+# the tree one level at a time while that brings its registers nearer the
+# mean of the other registers of its clock.
+# A gate stays below the top tree's roots, since the delay chain that
+# follows goes in ahead of them. With one buffer level below it, one gate
+# climbed to the port net and came out 175 ps before its neighbours.
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq [$divider_inst getName]} continue
+  set times [sink_times]
+  set sinks {}
+  foreach name [gated_sinks $gate] {
+    if {[dict exists $times $name]} {
+      lappend sinks $name
+    }
+  }
+  if {![llength $sinks]} continue
+  set domain [expr {[lindex $sinks 0] in $::axi_sinks ? "axi" : "top"}]
+  set input [$gate findITerm CLK]
+  set offset [expr {[mean [lmap name $sinks {dict get $times $name}]] - [sink_mean $domain $sinks]}]
+  set levels 0
+  while {[set parent [parent_net [$input getNet]]] ne "NULL"} {
+    if {[$parent getName] in $root_nets} break
+    set net [$input getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set times [sink_times]
+    set moved [expr {[mean [lmap name $sinks {dict get $times $name}]] - [sink_mean $domain $sinks]}]
+    if {abs($moved) >= abs($offset)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $moved
+    incr levels
+  }
+  puts [format "cts: %-40s up %d levels, %+6.1f ps from the other registers" [$gate getName] $levels $offset]
+}
+
+# DELAY CHAINS
 # Every sink of both clocks sits near 400 ps, the partition pin plus the
 # partitions' own insertion delay. The chains at the clk pin go in first,
 # because each one lightens the root buffer's load and so makes every
@@ -427,7 +549,11 @@ delay_until divider [get_pins [get_full_name [dict get $buffers divider]]/A] {si
 # its tap, because a BUFx2 at the junction would drive the whole branch
 # wire. A second pass catches the change that the first chains make to the
 # trunk's load.
-set partition_target 165.0
+# Capture's pin is aimed 14 ps after the lanes'. In the closure build its
+# registers came 26 ps before the lanes' (351 against 377 ps at SS), since
+# its own tree is 7 ps shorter and its branch lost 6 ps more than theirs
+# from this estimate to the extracted wires.
+set partition_target {west 165.0 east 165.0 capture 179.0}
 set branches {}
 foreach tap {west east capture} {
   set inst [$block findInst [get_full_name [dict get $buffers $tap]]]
@@ -441,7 +567,8 @@ foreach tap {west east capture} {
 foreach pass {1 2} {
   dict for {tap branch} $branches {
     lassign $branch loads pins location
-    set loads [delay_until $tap $loads [list pin_mean $pins] $partition_target $location 1]
+    set loads [delay_until $tap $loads [list pin_mean $pins] [dict get $partition_target $tap] \
+      $location 1]
     dict set branches $tap [list $loads $pins $location]
   }
 }

@@ -1,11 +1,13 @@
 ECO_LEVELS := acq_lane acq_top
 
-# The top's ECO runs one session a corner, slow then fast, each on the
-# last one's database. With both loaded, clk_axi takes the slow latency up
-# to the divider at the fast corner too, which hides some hold misses and
-# invents others. The slow session also repairs slew, which the routed top
-# broke on 21 pins at SS (0.37 ns against 0.32).
-ECO_SESSIONS.acq_top := slow fast
+# The top's ECO runs one session a corner, slow, fast, then slow again,
+# each on the last one's database. With both loaded, clk_axi takes the
+# slow latency up to the divider at the fast corner too, which hides some
+# hold misses and invents others. The slow sessions also repair slew, which
+# the routed top broke on 21 pins at SS (0.37 ns against 0.32), and the
+# last one catches the slew of the fast session's hold buffers (0.34 ns on
+# a lane result input).
+ECO_SESSIONS.acq_top := slow fast slow
 # The lane keeps one session with both corners loaded, so that hold repair
 # sees setup at SS. Its fast session alone put hold buffers on the inputs
 # that broke their setup by 88 ps.
@@ -15,23 +17,33 @@ ECO_REPAIR_DESIGN.acq_top := 1
 # the touched nets moves slack by a few ps either way.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN := 5
+# Flat timing read hold on the FFT inputs into capture 9 ps worse than the
+# top's ECO did through capture's timing view (-4.0 against +5.2 ps at FF).
+ECO_HOLD_MARGIN.acq_top := 15
 
 stage_files.eco = flow/common/eco.tcl flow/common/eco.mk $(call constraint_files,$(1))
 stage_sections.eco = TIMING CORNERS
 
 # The ECO reads the finished database and its extraction, and writes the
 # eco variant's 6_1_fill, from which ORFS makes the final report and GDS.
+# A later session reads the extraction of the session before it, so that
+# the wires of new hold buffers are seen.
 define eco_rules
 .PHONY: eco-$(1)
 eco-$(1): build/$(1)/eco.odb
 
 build/$(1)/eco.odb: build/$(1)/finish.odb build/$(1)/stamps/eco.sha
-	input=$$<; \
+	input=$$<; spef=$(call results,$(1))/6_final.spef; session=0; \
 	for corners in $(or $(ECO_SESSIONS.$(1)),all); do \
+	  session=$$$$((session + 1)); \
+	  if [ $$$$session -gt 1 ]; then \
+	    $(call orfs,$(1)) FLOW_VARIANT=eco do-6_report || exit 1; \
+	    spef=build/$(1)/results/asap7/$(1)/eco/6_final.spef; \
+	  fi; \
 	  $(call orfs,$(1)) FLOW_VARIANT=eco $$$$([ $$$$corners = all ] || echo CORNERS=$$$$corners) \
-	    run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$$corners \
-	    ECO_ODB=$$$$input ECO_SPEF=$(call results,$(1))/6_final.spef ECO_SDC=constraints/$(1).flow.sdc \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$${session}_$$$$corners \
+	    ECO_ODB=$$$$input ECO_SPEF=$$$$spef ECO_SDC=constraints/$(1).flow.sdc \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN.$(1)),$(ECO_HOLD_MARGIN)) \
 	    ECO_REPAIR_DESIGN=$(or $(ECO_REPAIR_DESIGN.$(1)),0) || exit 1; \
 	  input=build/$(1)/results/asap7/$(1)/eco/6_1_fill.odb; \
 	done
