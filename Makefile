@@ -217,11 +217,15 @@ clean:
 # side by side, then the top, whose levels check reads their runs. Every
 # step runs, and the target fails if any of them failed. A level's verdict
 # is OPEN while its misses stand in signoff/pending.
-signoff_level = signoff run signoff/$(1).toml -j $(NUM_CORES) > build/logs/signoff_$(1).log 2>&1; \
+# The top's sign-off reads the partitions' views at SS, TT and FF, so the
+# partitions' abstracts (TT among them) are built first. Each sign-off run
+# has a session of its own, so that ending its own process group cannot
+# end this recipe's shell.
+signoff_level = setsid -w signoff run signoff/$(1).toml -j $(NUM_CORES) > build/logs/signoff_$(1).log 2>&1; \
   tail -n 3 build/logs/signoff_$(1).log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/logs/signoff_$(1).log
 
 .PHONY: signoff
-signoff: final-acq_lane final-acq_capture final-acq_top
+signoff: final-acq_lane final-acq_capture final-acq_top abstract-acq_lane abstract-acq_capture
 	mkdir -p build/logs
 	failed=0; \
 	( $(call signoff_level,acq_lane) ) & lane=$$!; \
