@@ -299,3 +299,13 @@ wires. Area is standard cells and SRAMs, in um².
      - see record
      - top cells, 6.74% hold buffers
      - acq_top_closure.rst
+   * - clean ``make signoff`` of commit 0bbff10, top sign-off and project checks after the TT-view fix (643902f)
+     - all levels
+     - routed, every sign-off check
+     - +0.1 (flat)
+     - 0
+     - -3.8 (flat, 11 endpoints)
+     - 0
+     - pass
+     - top cells 1,331.7
+     - closing_signoff.rst

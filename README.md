@@ -19,23 +19,17 @@ power straps left out. The SRAMs are the black blocks: four in capture's
 east half and one in each lane, mirrored in the south row. Pictures of each
 partition are in runs/.
 
-The design is not signed off. Both partitions pass sign-off (SIGNOFF PASS)
-on their closing builds. The top's full sign-off run passed timing in both
-modes at every corner (setup +11.1 ps, hold +4.4 ps), gate-level
-simulation, equivalence, LVS, coverage and mutants, and no DRC rule beyond a
-stock block's. It read SIGNOFF FAIL only because its DRC and slew rows in
-signoff/pending no longer failed and two recorded figures had moved; the
-rows were removed, runs/signoff.csv renewed with --record, and a rerun of
-the clock and electrical checks gave electrical PASS and clocks OPEN. The
-top therefore stands OPEN on three items in signoff/pending: the static drop at the solver's single node per partition
-strap (a 'tool:' row, with `make check-ir-share` standing in), eight clock
-pins over the clock-slew limit at TT on one leaf net, and the project's
-clock report. The figures below come from the builds of commit 7dd7bd9
-(runs/acq_lane_rebudget.rst, runs/acq_top_closure.rst); later commits
-change only documents, run records and signoff/pending. The RTL is frozen
-at commit 9c71329. `make signoff` has not yet run to its end in one go
-from a clean checkout, so this build is the closing build's candidate, not
-the closing build.
+The design is not signed off. A clean `make signoff` of commit 0bbff10
+built every level and gave SIGNOFF PASS at acq_lane and acq_capture; the
+top's sign-off then stopped on the partitions' missing TT views, fixed in
+commit 643902f, after which the top's sign-off on the same build gave
+SIGNOFF OPEN, with only the static drop at the solver's single node open
+(a 'tool:' row). Two project checks fail on that build: the clock
+report at SS (clk path skew 113.2 ps against 100 ps) and flat hold at FF
+(-3.8 ps on 11 fft_data inputs into capture). Each stands in
+signoff/pending with its cause (runs/closing_signoff.rst). Release 1.0
+is not cut. The table below still gives the figures of the closure
+build of commit 7dd7bd9 except where runs/closing_signoff.rst is named.
 
 ## Targets and results
 
