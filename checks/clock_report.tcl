@@ -415,11 +415,13 @@ dict for {clock limit} $insertion_limit {
   foreach instance {u_capture u_lane0 u_lane1 u_lane2 u_lane3} {
     set early {}
     set late {}
+    set edges {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk]] {
       set arrivals [clock_arrivals $pin]
       if {[dict exists $arrivals $clock max]} {
         lappend early [dict get $arrivals $clock min]
         lappend late [dict get $arrivals $clock max]
+        lappend edges [get_property $pin slew_max]
       }
     }
     if {![llength $late]} {
@@ -428,8 +430,11 @@ dict for {clock limit} $insertion_limit {
       }
       continue
     }
-    puts [format "clock report %s: port %s/clk early %.1f late %.1f ps over %d pins" $clock $instance \
-      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $late]]
+    # The transition there is printed beside the one that the partition's
+    # timing views were written with (flow/common/abstract.tcl).
+    puts [format "clock report %s: port %s/clk early %.1f late %.1f ps over %d pins, transition %.1f ps (views: %s ps)" \
+      $clock $instance [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $late] \
+      [tcl::mathfunc::max {*}$edges] [dict get {slow 40 fast 25} $flat_corner]]
   }
 
   # JUDGED PAIRS
