@@ -56,6 +56,18 @@ if {$view eq "sdc"} {
 # TIMING VIEW
 set tag $::env(HANDOFF_TAG)
 set_clock_latency -source 0 [all_clocks]
+# The clock port's edge is the one that the partitions' timing views are
+# written with (flow/common/abstract.tcl, clock port transition), since the
+# views' checks and latencies are scalar at that edge.
+set clock_port_transition [dict get {slow 40 typical 30 fast 25} $corner]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if {$port ne ""} {
+      set_input_transition $clock_port_transition $port
+    }
+  }
+}
 write_timing_model -library_name ${design}_$tag -cell_name $design $out/${design}_$tag.lib
 
 # ABSTRACT AND NETLISTS
