@@ -20,6 +20,12 @@ ECO_HOLD_MARGIN := 5
 # Flat timing read hold on the FFT inputs into capture 9 ps worse than the
 # top's ECO did through capture's timing view (-4.0 against +5.2 ps at FF).
 ECO_HOLD_MARGIN.acq_top := 15
+# The top's repair before routing keeps the FFT input nets untouched, so
+# that no hold buffer takes their setup time. With the partitions' views
+# written at the clock port's edge, the routed top reads hold on them at
+# FF at -5.7 ps on 19 pins, and setup at SS at 86 to 108 ps there (build
+# of commit 3f85227), so the ECO may repair them.
+ECO_RELEASE_PINS.acq_top := fft_* u_capture/fft_*
 
 stage_files.eco = flow/common/eco.tcl flow/common/eco.mk $(call constraint_files,$(1))
 stage_sections.eco = TIMING CORNERS
@@ -44,7 +50,7 @@ build/$(1)/eco.odb: build/$(1)/finish.odb build/$(1)/stamps/eco.sha
 	    run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$$${session}_$$$$corners \
 	    ECO_ODB=$$$$input ECO_SPEF=$$$$spef ECO_SDC=constraints/$(1).flow.sdc \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN.$(1)),$(ECO_HOLD_MARGIN)) \
-	    ECO_REPAIR_DESIGN=$(or $(ECO_REPAIR_DESIGN.$(1)),0) || exit 1; \
+	    ECO_REPAIR_DESIGN=$(or $(ECO_REPAIR_DESIGN.$(1)),0) 'ECO_RELEASE_PINS=$(ECO_RELEASE_PINS.$(1))' || exit 1; \
 	  input=build/$(1)/results/asap7/$(1)/eco/6_1_fill.odb; \
 	done
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds

@@ -54,6 +54,27 @@ proc changed {before after} {
 remove_fillers
 global_route -start_incremental
 set original [snapshot $block]
+
+# RELEASED NETS
+# Nets that the flow kept out of repair before routing may be repaired
+# here: the nets of the block pins that ECO_RELEASE_PINS names, and for a
+# name without a hierarchy the top-level net of that name (a port's net).
+if {[info exists ::env(ECO_RELEASE_PINS)] && $::env(ECO_RELEASE_PINS) ne ""} {
+  set released {}
+  foreach pattern $::env(ECO_RELEASE_PINS) {
+    if {[string first / $pattern] < 0} {
+      set nets [get_nets -quiet $pattern]
+    } else {
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $pattern]]
+    }
+    if {![llength $nets]} {
+      error "eco: ECO_RELEASE_PINS pattern $pattern matches no net"
+    }
+    lappend released {*}$nets
+  }
+  unset_dont_touch $released
+  puts "eco: [llength $released] nets released for repair"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design -verbose
