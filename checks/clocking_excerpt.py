@@ -17,18 +17,22 @@ PATTERNS = {
     "level": rf"clock report (\S+): sinks in (\S+) min {NUMBER} max {NUMBER} mean {NUMBER} ps over \d+, "
              rf"spread ({NUMBER}) ps, path skew into them (\S+) ps \((\S+)\)$",
     "all": rf"clock report (\S+): all sinks min {NUMBER} max {NUMBER} mean {NUMBER} ps over \d+$",
-    "port": rf"clock report (\S+): port (\S+) early ({NUMBER}) late ({NUMBER}) ps over \d+ pins$",
+    "port": rf"clock report (\S+): port (\S+) early ({NUMBER}) late ({NUMBER}) ps over \d+ pins, "
+            rf"transition ({NUMBER}) ps \(views: ({NUMBER}) ps\)$",
     "pair": rf"clock report (\S+): (judged|gate pair \(information\)) (setup|hold) skew ({NUMBER}) ps "
             rf"(\S+) -> (\S+) \(source {NUMBER} target {NUMBER} uncertainty {NUMBER} CRPR {NUMBER}\)$",
     "no_gate": r"clock report (\S+): gate pairs \(information\) (setup|hold) not found: .*$",
     "target": rf"clock report (\S+): insertion ({NUMBER}) ps \(limit \d+\), spread ({NUMBER}) ps "
               rf"\(limit \d+\), path skew (\S+) ps \(limit \d+\)$",
+    "generator": rf"clock report (\S+): generator register (\S+) early ({NUMBER}) late ({NUMBER}) ps "
+                 rf"\(source of (\S+), not judged\)$",
     "problem": r"clock report: (.*)$",
 }
 
 
 def parse(path):
-    report = {"ports": {}, "srams": {}, "levels": {}, "targets": {}, "gates": {}, "problems": []}
+    report = {"ports": {}, "srams": {}, "levels": {}, "targets": {}, "gates": {}, "generators": {},
+              "problems": []}
     corner = None
     with open(path) as log:
         for line in log:
@@ -59,6 +63,8 @@ def parse(path):
                 worst = report["gates"].get(clock)
                 if worst is None or float(skew) > float(worst[0]):
                     report["gates"][clock] = (skew, check_name)
+            elif kind == "generator":
+                report["generators"][(fields[0], fields[1], fields[4])] = fields[2:4]
             elif kind == "problem":
                 report["problems"].append(fields[0])
     if corner is None:
@@ -92,9 +98,10 @@ def rows(reports):
         cells = [f"port ``{port}``", clock]
         for corner in corners:
             report = reports[corner]
-            early, late = report["ports"][(clock, port)]
+            early, late, transition, view = report["ports"][(clock, port)]
             spread, path_skew, check = report["levels"][(clock, level)]
-            cells += [span(early, late), skew_cell(spread, path_skew, check)]
+            cells += [f"{span(early, late)}; edge {float(transition):.1f} (views {float(view):.0f})",
+                      skew_cell(spread, path_skew, check)]
         table.append(cells + [f"{INSERTION_LIMIT[clock]} / {SKEW_LIMIT}"])
 
     for clock, sram in sorted(first["srams"]):
@@ -110,6 +117,13 @@ def rows(reports):
             insertion, spread, path_skew = reports[corner]["targets"][clock]
             cells += [f"{float(insertion):.1f}", skew_cell(spread, path_skew, "")]
         table.append(cells + [f"{INSERTION_LIMIT[clock]} / {SKEW_LIMIT}"])
+
+    for clock, register, generated in sorted(first["generators"]):
+        cells = [f"divider's toggle register ``{register}``, source of {generated} (not judged)", clock]
+        for corner in corners:
+            early, late = reports[corner]["generators"][(clock, register, generated)]
+            cells += [span(early, late), ""]
+        table.append(cells + ["not judged"])
 
     for clock in sorted(first["targets"]):
         cells = ["clock gate pins (information)", clock]

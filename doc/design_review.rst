@@ -114,10 +114,11 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - serious
      - Each partition's drop run is fed at the top's via-stack landings, and
        the top's M8 pitch over SRAM columns is at most 10 um.
-     - signoff ir on acq_capture (0.38%) and acq_lane (0.39%) fed at the
-       landings of the closing top's grid, whose M8 pitch is 1.872 um; the
-       top's own figure (2.55%) is open as a 'tool:' row, with
-       check-ir-share at 1.59% at most standing in (runs/acq_top_closure.rst)
+     - signoff ir on acq_capture (0.35% VDD, 0.38% VSS) and acq_lane
+       (0.39%) fed at the landings of the top's grid, whose M8 pitch is
+       1.872 um; the top's own figure (2.54% VDD, 2.55% VSS at the
+       command's single node) is open as a 'tool:' row, with check-ir-share
+       at 1.59% at most standing in (release build, runs/release_signoff.rst)
    * - DR-12
      - The plan did not say which skew is judged. report_clock_skew adds
        derates and uncertainty, so an 80 ps spread reads about 125 ps.
@@ -125,10 +126,11 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - Skew is the arrival spread per clock at each corner, SRAM pins
        included. We design for 50 ps in a partition and 60 ps flat, and the
        clock report gives both figures.
-     - Flat timing clock report over flip-flop and SRAM clock pins: clk
-       spread 264.8 ps (the divider's enable register on its tap) and path
-       skew 138.3 ps at SS, open in signoff/pending; clk_axi 36.9 and
-       87.1 ps (runs/acq_top_closure.rst)
+     - Flat timing clock report over flip-flop and SRAM clock pins, the
+       divider's enable register listed apart: clk spread 54.2 ps and path
+       skew 110.1 ps at SS, 64.4 and 105.8 ps at FF, both path skews open
+       in signoff/pending; clk_axi 30.5 and 83.6 ps at SS, 27.6 and 70.0 ps
+       at FF (release build, runs/release_signoff.rst)
    * - DR-13
      - At 0.11 um² a cell, with scan flops 25% larger, lanes would reach 62%
        and capture 59%.

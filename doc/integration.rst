@@ -126,14 +126,15 @@ likewise be clocked at the mean arrival of the block's clk_axi registers.
      - latency after the block's clk pin, SS
      - FF
    * - equalizer's last register, result consumer
-     - 382.8 ps
-     - 214.3 ps
+     - 386.4 ps
+     - 218.5 ps
    * - AXI master
-     - 371.4 ps
-     - 206.0 ps
+     - 375.8 ps
+     - 209.8 ps
 
-These are the mean arrivals of the top's own clk registers (886) and
-clk_axi registers (269) in the flat run after the top's ECO. The
+These are the mean arrivals of the top's own clk registers (885) and
+clk_axi registers (269) in the flat run of the release build
+(runs/release_signoff.rst). The
 chip adds the latency of its own tree up to the block's clk pin to both
 sides. A chip register that is clocked d ps later than the table gives
 takes d ps from the setup margin of the block's input paths and adds d ps
@@ -145,11 +146,13 @@ Clocks
 ------
 
 - clk is 1.0 GHz in func and 100 MHz in shift. The block's own insertion
-  delay is at most 434.5 ps at SS (limit 595 ps), and the arrival spread
-  over its registers and SRAM clock pins is 64.9 ps at SS and 54.5 ps at FF.
+  delay is at most 441.6 ps at SS (limit 595 ps), and the arrival spread
+  over its registers and SRAM clock pins is 54.2 ps at SS and 64.4 ps at FF
+  (release build; the path skew between them, 110.1 and 105.8 ps, is over
+  the 100 ps target and open).
 - clk_axi is clk divided by two inside the block, by a clock gate that
   passes every other clk pulse. Its rising edges fall on every other clk
-  rising edge. Its insertion delay is at most 413.9 ps at SS (limit
+  rising edge. Its insertion delay is at most 416.2 ps at SS (limit
   714 ps).
 - ``axi_phase`` is a clk-domain output, high in the clk cycle that ends on a
   clk_axi rising edge. The AXI master must be clocked on those edges, either
@@ -278,19 +281,24 @@ because their drops add:
      - fed at
    * - acq_top, bump to partition pins
      - 2%
-     - 2.09% on VDD, 3.65% on VSS (open)
+     - 2.54% on VDD, 2.55% on VSS at the sign-off command's single node
+       under capture (open, a 'tool:' row); the top's own cells 1.21% and
+       0.39%
      - the bump array above
    * - acq_capture
      - 1%
-     - 0.47%
+     - 0.35% on VDD, 0.38% on VSS
      - the top's via-stack landings on its M5 straps
    * - acq_lane
      - 1%
-     - 0.37%
+     - 0.39% on each rail
      - the same, from u_lane0's landings
 
-The drop at the top is an open sign-off item. It is worst inside
-u_capture's area, which draws twice the block's mean power density.
+The figures are from the release build (runs/release_signoff.rst): the
+top's from its sign-off run, the partitions' and the top cells' from
+``make check-ir-share``, which sums them to at most 1.59% a rail. The drop
+at the top is an open sign-off item. It is worst inside u_capture's area,
+which draws twice the block's mean power density.
 
 Power on the workload run, at the typical corner:
 
@@ -300,13 +308,15 @@ Power on the workload run, at the typical corner:
    * - part
      - power
    * - each acq_lane copy
-     - 21.7 mW (5.8 mW of it in its SRAM)
+     - 21.8 mW
    * - acq_capture
-     - 32.2 mW (19.4 mW of it in its four SRAMs)
+     - 32.3 mW
    * - the top's own cells
-     - 3.1 mW
+     - 3.2 mW (the whole less the partitions)
    * - acq_top in all
-     - 122.0 mW, about 174 mA a rail
+     - 122.4 mW, about 175 mA a rail
+
+These are the sign-off runs' figures in the release build.
 
 All of these figures are estimates, because the SRAMs have typical-only
 Liberty models and the limits add a fixed SRAM power on top of them
@@ -360,8 +370,14 @@ Each OpenROAD session loads one corner and uses 4 threads
      - the mode constraints as read on the routed database, in ps and fF,
        with the reference register of every port budget named
 
-A timing model has the block's own clock insertion in its arcs and an ideal
-driver on clk, because the chip's tree drives that pin. Timing views
+A timing model has the block's own clock insertion in its arcs and no
+driving cell on clk, because the chip's tree drives that pin. Its setup and
+hold checks and its clock insertion are single values, computed at a clock
+edge (transition) at clk of 40 ps at SS, 30 ps at TT and 25 ps at FF, the
+same edge at which the partitions' timing views that the top was built on
+are written. A chip tree that gives a slower edge at the block's clk pin
+clocks the block's first buffer later than the model assumes: at FF a
+BUFx2 is about 11 ps slower at a 40 ps edge than at 0 ps. Timing views
 rest on the SRAMs' typical-only models with a 10% derate, so their figures
 are estimates. The kit's extraction rules have one RC corner, so the SS and
 FF parasitics files hold the same extraction. The mode constraints need

@@ -309,3 +309,13 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - top cells 1,331.7
      - closing_signoff.rst
+   * - release build: clean ``make signoff`` of commit 3f85227, top ECO and later steps again after commit b6da044
+     - all levels
+     - routed, every sign-off check
+     - +0.2 (flat)
+     - 0
+     - +8.8 (flat)
+     - 0
+     - pass
+     - top cells 1,335.7
+     - release_signoff.rst

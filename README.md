@@ -11,94 +11,94 @@ at 1.0 GHz as a top level (AXI4-Lite registers, sequencer, peak search,
 CORDIC, clock distribution), one capture partition with four 128x64 SRAMs, and
 one lane partition with a 256x64 SRAM placed four times.
 
-![The routed top: capture on the west, the four lanes, the top strip along the north edge and the broadcast channel between the lane rows](runs/acq_top_routed.png)
+![The routed top of the release build: capture on the west, the four lanes, the top strip along the north edge and the broadcast channel between the lane rows](runs/acq_top_release.png)
 
-The picture is the routed top's GDS of the first pass with the partitions'
-layouts merged in, drawn by `flow/common/gds_picture.py` with the M8 and M9
-power straps left out. The SRAMs are the black blocks: four in capture's
-east half and one in each lane, mirrored in the south row. Pictures of each
-partition are in runs/.
+The picture is the final GDS of the release build's top, with the
+partitions' layouts merged in, drawn by `flow/common/gds_picture.py` with
+the M8 and M9 power straps left out. The SRAMs are the black blocks: four
+in capture on the west and one in each lane, mirrored in the south row.
+Pictures of each partition are in runs/.
 
-The design is not signed off. A clean `make signoff` of commit 0bbff10
-built every level and gave SIGNOFF PASS at acq_lane and acq_capture; the
-top's sign-off then stopped on the partitions' missing TT views, fixed in
-commit 643902f, after which the top's sign-off on the same build gave
-SIGNOFF OPEN, with only the static drop at the solver's single node open
-(a 'tool:' row). Two project checks fail on that build: the clock
-report at SS (clk path skew 113.2 ps against 100 ps) and flat hold at FF
-(-3.8 ps on 11 fft_data inputs into capture). Each stands in
-signoff/pending with its cause (runs/closing_signoff.rst). Release 1.0
-is not cut. The table below still gives the figures of the closure
-build of commit 7dd7bd9 except where runs/closing_signoff.rst is named.
+Release 1.0 is the build of commit b6da044; the tag release-1.0 marks the commit that carries this README, and the commits between them change only documents, records, signoff/pending and the clock report's excerpt generator. **The design is not signed off**: the
+sign-off command gives SIGNOFF PASS at acq_lane and acq_capture and
+SIGNOFF OPEN at acq_top, and two of the project's own checks fail.
+The open items are listed below, each with its best figure and cause, and
+each stands in signoff/pending.
+
+The figures come from the release build: a clean `make -j2 signoff` of
+commit 3f85227, whose top ECO and later steps ran again in the same build
+after commit b6da044 changed the ECO (runs/release_signoff.rst).
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) for setup and FF for hold, from sign-off's
 timing with extracted parasitics unless the row says otherwise. Figures that
 rest on the fakeram SRAMs' typical-only model are estimates. The run record
-under runs/ says how each figure was made.
+under runs/ says how each figure was made. "release build" is the build of
+runs/release_signoff.rst (commits 3f85227 and b6da044).
 
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | acq_lane PASS, acq_capture PASS; acq_top open (drop at the solver's node, clock-pin slew at 8 pins, clock report) | acq_lane_rebudget.rst, acq_top_closure.rst | 7dd7bd9 |
-| core clock | 1.0 GHz at SS | setup: lane +7.7 ps, capture +2.3 ps, top +11.1 ps on the partitions' views; flat across all levels +0.1 ps | as above | 7dd7bd9 |
-| hold | met at FF, func and shift | lane +11.7 ps, capture +11.6 ps, top +4.4 ps; flat +4.7 ps | as above | 7dd7bd9 |
-| AXI clock | 500 MHz, divided from clk | clk_axi insertion 420.2 ps at SS, spread 36.9 ps, path skew 87.1 ps (flat) | acq_top_closure.rst | 7dd7bd9 |
+| sign-off | SIGNOFF PASS at every level | acq_lane PASS, acq_capture PASS; acq_top OPEN (28 items pass; the static drop at the solver's single node is open as a 'tool:' row) | release_signoff.rst | b6da044 |
+| core clock | 1.0 GHz at SS | setup: lane +7.7 ps, capture +2.3 ps, top +17.2 ps on the partitions' views; flat across all levels +0.2 ps | release_signoff.rst | b6da044 |
+| hold | met at FF, func and shift | lane +11.7 ps, capture +11.6 ps, top +12.8 ps; flat +8.8 ps | release_signoff.rst | b6da044 |
+| AXI clock | 500 MHz, divided from clk | clk_axi insertion 416.2 ps at SS, spread 30.5 ps, path skew 83.6 ps (flat) | release_signoff.rst | b6da044 |
 | grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | 7dd7bd9 |
 | cells | about 118,000 (requirements' estimate); planned about 185,000 at synthesis and 174,000 placed | 185,037 at synthesis | first_synthesis.rst | 9c71329 |
-| outline | 67,000, 11,400 and 8,400 um² | 64,325, 10,863 and 7,946 um² | as above | 7dd7bd9 |
-| utilization | capture 52%, lanes 54% | 54.7%, 56.6% routed (within 3 points) | acq_lane_rebudget.rst | 7dd7bd9 |
-| channels | at most 12 um | widest 9.96 um | acq_top_closure.rst | 7dd7bd9 |
-| SLVT share | at most 25% of cells | lane 19.9%, capture 19.3%, top 8.5% | as above | 7dd7bd9 |
-| hold buffers | under 8% of cell area | lane 2.14%, capture 4.03%, top 6.74% of each level's own cell area | as above | 7dd7bd9 |
-| insertion delay | 595 ps clk, 714 ps clk_axi | 465.7 ps and 420.2 ps at SS (flat) | acq_top_closure.rst | 7dd7bd9 |
-| skew | 100 ps | clk: spread 264.8 ps (one register on the divider's tap; the rest 339.7 to 431.6 ps), path skew 138.3 ps at SS, open; clk_axi 36.9 and 87.1 ps | as above | 7dd7bd9 |
-| IR drop | 1% a partition, 2% top | lane 0.39%, capture 0.38% fed at the top's landings; top 2.54% (VDD) and 2.55% (VSS) at the solver's node, top cells 1.21% and 0.37% | acq_top_closure.rst, doc/power.rst | 7dd7bd9 |
-| power | | top 122.4 mW on the workload with the partitions' own runs (lane 21.8 mW each, capture 32.2 mW); estimates, typical-only SRAM models | acq_lane_rebudget.rst | 7dd7bd9 |
+| outline | 67,000, 11,400 and 8,400 um² | 64,325, 10,863 and 7,946 um² | release_signoff.rst | b6da044 |
+| utilization | capture 52%, lanes 54% | 54.7%, 56.6% routed (within 3 points) | release_signoff.rst | b6da044 |
+| channels | at most 12 um | widest 9.96 um | release_signoff.rst | b6da044 |
+| SLVT share | at most 25% of cells | lane 19.9%, capture 19.3%, top 8.2% | release_signoff.rst | b6da044 |
+| hold buffers | under 8% of cell area | lane 2.14%, capture 4.03%, top 7.83% of each level's own cell area | release_signoff.rst | b6da044 |
+| insertion delay | 595 ps clk, 714 ps clk_axi | clk 441.6 ps and clk_axi 416.2 ps at SS (flat) | release_signoff.rst | b6da044 |
+| skew | 100 ps | clk: spread 54.2 ps and path skew 110.1 ps at SS, 64.4 and 105.8 ps at FF, open; clk_axi 30.5 and 83.6 ps at SS, 27.6 and 70.0 ps at FF | release_signoff.rst | b6da044 |
+| IR drop | 1% a partition, 2% top | lane and capture pass in their own runs; top 2.54% (VDD) and 2.55% (VSS) at the solver's node, open as a 'tool:' row; check-ir-share passes at 1.59% (VDD) and 0.79% (VSS) at most, top cells plus each partition's own run | release_signoff.rst, doc/power.rst | b6da044 |
+| power | | top 122.4 mW on the workload, lane 21.8 mW each, capture 32.3 mW; estimates, typical-only SRAM models | release_signoff.rst | b6da044 |
 | coverage | 90% of lines and branches | 99.7% and 99.3% at the top | bench, in CI | b85a37f |
 | mutants | 85% drawn, 70% control | top 100.0% and 95%, lane 93.3% and 90%, capture 93.3% and 100% | tb/README.rst | b85a37f |
-| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | acq_top_closure.rst | 7dd7bd9 |
-| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, in CI | 7dd7bd9 |
+| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | release_signoff.rst | b6da044 |
+| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, release_signoff.rst | b6da044 |
 
 The testbench passes all twelve runs on the RTL and, in each level's gate-level
 runs, on the synthesized and the final netlists.
 
 ## Closed and open
 
-Closed in this pass:
+Closed in the release build:
 
-- The top's DRC in its power via stacks. M8 now runs in 0.6 um straps at a
-  1.872 um pitch and each M5-to-M8 stack keeps eight rows of cuts, so its
-  M6 pads stay within M6.W.2. `make check-grid-drc` runs the flow's deck on
-  the floorplan's grid and finds neither M6.W.2 nor V7.M7.EN.1.
-- Slew at the top. The flow and the ECO repair to 290 ps, and no pin is over
-  the 0.32 ns limit.
-- The divider's enable register is clocked from the divider's tap, and each
-  register-file and reply clock gate drives its registers through one
-  buffer level, placed among them.
-- The lane's rebudget. lres_* went to 620 ps. The inputs were tried at
-  770 ps and returned to 670 ps, because their hold buffers at FF broke
-  setup at SS (runs/acq_lane_rebudget.rst).
-- The hand-off target (`make handoff`), the integration notes, the clock
-  report's excerpt generator and the planned cell count.
+- Flat hold at FF: +8.8 ps, from -3.8 ps on capture's fft_data inputs. The
+  partitions' timing views were written with an ideal (0 ps) edge at their
+  clock port, so the top read hold through them about 9 ps better than
+  flat timing did. The views now carry a clock edge of 40, 30 and 25 ps at
+  SS, TT and FF, and the top's ECO may put hold buffers on the FFT inputs.
+  The flat clock report prints the measured edge at each partition clock
+  pin beside the views' figure: 22 to 31 ps at the lanes.
+- Every level's sign-off item but the top's static drop passes, and every
+  other project check passes: four-state reset, scan flush, flat setup,
+  channels, utilization, Vt mix, hold-buffer area and the grid's DRC.
+- The hand-off views (`make handoff`), the integration notes, the clock
+  report's excerpt (doc/clocking.rst) and the partition budgets with each
+  boundary's flat slack (doc/partition_budgets.rst) come from the release
+  build.
 
 Open, each with its figure in signoff/pending:
 
 - Static drop at the top: 2.54% (VDD) and 2.55% (VSS) against 2% at the node
   where the sign-off command hangs each partition's current on one point
   of every M5 strap. With the current entering at the landings the top's
-  grid meets 2% (doc/power.rst). The row is a 'tool:' row, and
-  `make check-ir-share` stands in for it: the top's cells read 1.21% and
-  0.37%, and with each partition's own run at most 1.59% a rail against 3%.
-- Eight clock pins at the top over the 60 ps clock-slew limit at TT
-  (94.5 ps), all on one leaf net whose loads span 129 um. The fix is an ECO
-  that splits that leaf.
-- The clock report: clk spread 264.8 ps, which is the divider's enable
-  register on the divider's tap, and path skew 138.3 ps between the
-  sequencer and capture's address registers, because capture's clock pin
-  arrives about 20 ps before the lanes' after routing.
-- `make signoff` from a clean checkout has not run to its end in one go.
-  Release 1.0 is not cut, because the design is not signed off.
+  grid meets 2% (doc/power.rst). The rows are 'tool:' rows, tried again
+  on signoff 1.6d with the same figures, and `make check-ir-share` stands in
+  for them (passes at 1.59% (VDD) and 0.79% (VSS) at most, top cells plus each partition's own run).
+- Clock skew: clk path skew 110.1 ps at SS and 105.8 ps at FF against
+  100 ps. At FF capture's sinks arrive about 38 ps after the top's, because
+  capture's clock pin sees a 90 ps edge from a tap that drives half the
+  broadcast channel (the lanes' pins see 22 to 31 ps). At SS the worst pairs
+  are the reset synchroniser and the east branch's peak-search registers
+  against the lanes. Four attempts have missed the target; a tap buffer
+  beside capture's pin is the next fix, and it has not been built.
+- `make signoff` has not run to its end in one go from a clean checkout:
+  the release build was stopped once to change the top's ECO, and its top
+  was finished in the same build (runs/release_signoff.rst).
 - CI's early constraint check reads capture at global placement and the top
   at floorplan, rather than their synthesized netlists, because the shift
   constraints name the scan flip-flops' SE pins, which exist only after the
