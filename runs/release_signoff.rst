@@ -162,5 +162,15 @@ build's flat logs.
 Release bars
 ------------
 
-``signoff run --release`` at each level on this build is recorded in the
-next commit.
+``signoff run signoff/LEVEL.toml --release -j 4 --out
+build/signoff_release/LEVEL`` ran at each level on this build, side by side,
+from 21:27 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acq_capture: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL acq_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the top's drop rows, open on
+the pending list, fail there. Every other item passed at every level.

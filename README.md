@@ -19,11 +19,14 @@ the M8 and M9 power straps left out. The SRAMs are the black blocks: four
 in capture on the west and one in each lane, mirrored in the south row.
 Pictures of each partition are in runs/.
 
-Release 1.0 is the build of commit b6da044; the tag release-1.0 marks the commit that carries this README, and the commits between them change only documents, records, signoff/pending and the clock report's excerpt generator. **The design is not signed off**: the
+Release 1.0 is the build of commit b6da044 with the documents of the commit that carries this README (tagged release-1.0 in the repository); the commits between them change only documents, records, signoff/pending and the clock report's excerpt generator. **The design is not signed off**: the
 sign-off command gives SIGNOFF PASS at acq_lane and acq_capture and
 SIGNOFF OPEN at acq_top, and two of the project's own checks fail.
-The open items are listed below, each with its best figure and cause, and
-each stands in signoff/pending.
+The open items are listed below, each with its best figure and cause.
+
+`signoff run --release` on the release build gives PASS at acq_lane and
+acq_capture and FAIL at acq_top, whose only failed item is the static
+drop (runs/release_signoff.rst).
 
 The figures come from the release build: a clean `make -j2 signoff` of
 commit 3f85227, whose top ECO and later steps ran again in the same build
@@ -81,14 +84,15 @@ Closed in the release build:
   boundary's flat slack (doc/partition_budgets.rst) come from the release
   build.
 
-Open, each with its figure in signoff/pending:
+Open (the first two stand in signoff/pending with their figures):
 
 - Static drop at the top: 2.54% (VDD) and 2.55% (VSS) against 2% at the node
   where the sign-off command hangs each partition's current on one point
   of every M5 strap. With the current entering at the landings the top's
   grid meets 2% (doc/power.rst). The rows are 'tool:' rows, tried again
   on signoff 1.6d with the same figures, and `make check-ir-share` stands in
-  for them (passes at 1.59% (VDD) and 0.79% (VSS) at most, top cells plus each partition's own run).
+  for them: it passes at 1.59% (VDD) and 0.79% (VSS) at most, the top's
+  cells plus each partition's own run.
 - Clock skew: clk path skew 110.1 ps at SS and 105.8 ps at FF against
   100 ps. At FF capture's sinks arrive about 38 ps after the top's, because
   capture's clock pin sees a 90 ps edge from a tap that drives half the
