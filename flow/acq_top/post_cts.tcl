@@ -1,6 +1,12 @@
 set block [ord::get_db_block]
 set tap_cell BUFx12f_ASAP7_75t_L
-set ::delay_cell BUFx2_ASAP7_75t_R
+# Delay cells, slowest first. The partitions' trees are built of LVT and
+# SLVT buffers, whose delay falls less from SS to FF than RVT's (BUFx2 at
+# FF: 0.53 of its SS delay in RVT, 0.60 in SLVT), so the top's chains of
+# RVT BUFx2 left the top's registers 20 ps before the lanes' and 38 ps
+# before capture's at FF where the chains met them at SS (release build of
+# 3f85227). The faster cells serve where the first one would overshoot.
+set ::delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 source /opt/signoff/sdc.tcl
 
 proc box_microns {box} {
@@ -64,11 +70,18 @@ foreach column {west east} pair [list $west_pair $east_pair] {
 }
 
 # CAPTURE BRANCH
-# Capture's pin is twice as far from the junction as the lane taps, so its
-# tap stands halfway along the broadcast channel and drives the rest.
+# Capture's pin is twice as far from the junction as the lane taps. A tap
+# halfway along the broadcast channel that drove the rest of the wire and
+# the pin gave the pin a 90 ps edge at SS and FF, against 22 to 31 ps at
+# the lane pins and the 40 and 25 ps that the timing views assume (release
+# build of 3f85227). The tap now stands beside the pin and drives only it,
+# and the halfway buffer repeats the wire to it.
 lassign [pin_location [$capture findITerm clk]] pin_x pin_y
+set capture_pin_tap [insert_buffer -buffer_cell $tap_cell -net clk \
+  -load_pins [get_pins [$capture getName]/clk] -location [list [expr {$pin_x + 1.5}] $pin_y] \
+  -buffer_name clock_tap_capture_pin -net_name clock_capture_pin]
 dict set buffers capture [insert_buffer -buffer_cell $tap_cell -net clk \
-  -load_pins [get_pins [$capture getName]/clk] \
+  -load_pins [get_pins [get_full_name $capture_pin_tap]/A] \
   -location [list [expr {($pin_x + $trunk_x) / 2.0}] $channel_y] \
   -buffer_name clock_tap_capture -net_name clock_capture]
 
@@ -135,6 +148,7 @@ dict set buffers root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk \
   -load_pins [get_pins -of_objects [get_nets clk] -filter "direction == input"] \
   -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root]
 
+dict set buffers capture_pin $capture_pin_tap
 dict for {role buffer} $buffers {
   set inst [$block findInst [get_full_name $buffer]]
   lassign [pin_location [$inst findITerm Y]] x y
@@ -385,7 +399,7 @@ estimate_parasitics -placement
 # DELAY BUFFERS
 # Buffers go in one at a time ahead of the loads, at the given place,
 # while the measured mean stays more than 8 ps short of its target. One
-# BUFx2 adds about 25 ps at SS, so with window set a buffer that would
+# BUFx2 adds 20 to 35 ps at SS, so with window set a buffer that would
 # leave the mean further above the target than it was below is taken out
 # again. The pins now at the head of the chain are returned.
 proc delay_until {name loads measure target location {window 0}} {
@@ -396,10 +410,31 @@ proc delay_until {name loads measure target location {window 0}} {
       error "cts: $name is still at [format %.1f $mean] ps after 30 delay buffers"
     }
     set net [get_nets -of_objects [lindex $loads 0]]
-    set buffer [insert_buffer -buffer_cell $::delay_cell -net [get_full_name $net] -load_pins $loads \
-      -location $location -buffer_name ${name}_delay -net_name ${name}_delayed]
+    set buffer [insert_buffer -buffer_cell [lindex $::delay_cells 0] -net [get_full_name $net] \
+      -load_pins $loads -location $location -buffer_name ${name}_delay -net_name ${name}_delayed]
     estimate_parasitics -placement
     set later [{*}$measure]
+    # A buffer that overshoots the target is tried as each faster cell in
+    # turn, and the cell that lands nearest the target stays. A BUFx2
+    # driving a leaf buffer's input added up to 33 ps at SS, so leaves 16 ps
+    # early were left early.
+    if {$later > $target} {
+      set inst [$block findInst [get_full_name $buffer]]
+      set best_cell [lindex $::delay_cells 0]
+      set best $later
+      foreach cell [lrange $::delay_cells 1 end] {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set time [{*}$measure]
+        if {abs($time - $target) < abs($best - $target)} {
+          set best $time
+          set best_cell $cell
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_cell]
+      estimate_parasitics -placement
+      set later [{*}$measure]
+    }
     if {$window && $later - $target > $target - $mean} {
       set inst [$block findInst [get_full_name $buffer]]
       set input [[$inst findITerm A] getNet]
@@ -428,8 +463,10 @@ proc delay_until {name loads measure target location {window 0}} {
 # 75 ps at SS, those of the east half and of the split groups latest. A
 # leaf more than 12 ps from the mean of the top's clk registers moves up
 # the tree one level at a time while that brings it nearer, and a leaf
-# that is early gets delay buffers ahead of it. Two passes catch the
-# change that each move makes to its neighbours' load.
+# that is early gets delay buffers ahead of it. Later passes catch the
+# change that each move makes to its neighbours' load and to the mean: in
+# the release build of 3f85227 the mean rose 11 ps in the first pass, and
+# five leaves that the first pass had left on it ended 16 ps early.
 set root_nets [list [$clock_net getName] [get_full_name [get_nets -of_objects [lindex $top_roots 0]]]]
 
 proc leaf_sinks {net} {
@@ -447,7 +484,7 @@ proc names_mean {names} {
 }
 
 set leaf_window 12.0
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   set times [sink_times]
   set target [sink_mean top]
   foreach leaf [$block getInsts] {
@@ -561,6 +598,9 @@ foreach tap {west east capture} {
     if {[$iterm isOutputSignal]} continue
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }]
+  if {$tap eq "capture"} {
+    set pins [get_pins [$capture getName]/clk]
+  }
   dict set branches $tap [list [get_pins [get_full_name [dict get $buffers $tap]]/A] $pins \
     [pin_location [$inst findITerm A]]]
 }
