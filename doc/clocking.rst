@@ -85,9 +85,9 @@ junction:
   between the clock pins of u_lane0 and u_lane2, which sit 77.0 um from the
   lane's west edge,
 - an east tap runs about 82 um to a tap buffer between u_lane1 and u_lane3,
-- a capture branch runs about 76 um west along the channel to a tap
-  buffer, which drives the remaining 76 um to capture's clock pin on
-  capture's east edge, 3 um south of the channel's centre line.
+- a capture branch runs about 76 um west along the channel to a repeater,
+  which drives the remaining 76 um to a tap buffer beside capture's clock
+  pin on capture's east edge, 3 um south of the channel's centre line.
 
 The top strip's own registers, clock gates and the divider gate stay on
 the port net, and the flow's tree builder works on that net and on every
@@ -104,9 +104,13 @@ on the port net.
 
 A BUFx16f at the clk pin drives the trunk, the divider tap and the roots
 of the top strip's tree. Without it the port's driver carried all of them,
-and the junction saw about 200 ps of slew. The capture tap stands halfway
-along the broadcast channel, because capture's pin is twice as far from the
-junction as the lane taps.
+and the junction saw about 200 ps of slew. Capture's pin is twice as far
+from the junction as the lane taps, so a repeater stands halfway along the
+broadcast channel and the tap stands beside the pin, where it drives only
+the pin. When the halfway buffer drove the rest of the wire and the pin
+itself, the pin saw a 90 ps edge at SS and FF, against 22 to 31 ps at the
+lane pins and the 40 and 25 ps that the timing views assume (build of
+commit 3f85227, runs/release_signoff.rst).
 
 The tree builder balances gated branches only coarsely. In the first tree
 the registers behind the reply clock gate came about 170 ps after the other
@@ -114,8 +118,23 @@ top registers. After the tree, each clock gate other than the divider moves
 up the tree one level at a time while that brings its registers nearer the
 mean of the other registers of its clock.
 
-Delay chains of BUFx2 cells set the arrivals. Two start at the clk pin,
-one ahead of the top strip's tree and one ahead of the divider tap. Each
+Each leaf buffer of the top strip's tree that lies more than 12 ps from
+the mean of the top's clk registers moves up the tree one level at a time
+while that brings it nearer, and a leaf that is early gets delay cells
+ahead of it. Each move changes its neighbours' load and the mean, so the
+balance takes three passes. With two, in the build of commit 3f85227, the mean rose
+11 ps in the first pass and five leaves that the first pass had left on it
+ended 16 ps early.
+
+Delay chains set the arrivals. Their cells are SLVT BUFx2, BUFx3 and
+BUFx4f: a cell that would overshoot its target is tried as each faster
+one, and the one nearest the target stays. The partitions' trees are LVT
+and SLVT buffers, whose delay falls less from SS to FF than RVT's (a BUFx2
+at FF takes 0.53 of its SS delay in RVT and 0.60 in SLVT). With RVT BUFx2
+chains, which met the partitions at SS, the top's registers came 20 ps
+before the lanes' and 38 ps before capture's at FF (build of commit
+3f85227). Two chains start at the clk pin, one ahead of the top strip's
+tree and one ahead of the divider tap. Each
 tap of the junction (west lanes, east lanes, capture) gets a chain of its
 own, placed beside the tap. The flow adds one buffer at a time and
 measures again, until the mean of the top's own clk sinks and of the
@@ -130,8 +149,8 @@ points matter:
   partition pins lost about 18 ps in this way after their chain was sized.
 - A tap chain stands beside its tap. A BUFx2 at the junction drives the
   whole branch wire, and one placed there put the lane pins above 200 ps.
-- One BUFx2 adds about 25 ps at SS, which is most of the 30 ps window of
-  the partition pins. A tap buffer that would leave the mean further above
+- One delay cell adds 20 to 35 ps at SS, which is most of the 30 ps
+  window of the partition pins. A tap buffer that would leave the mean further above
   165 ps than it was below is removed again. Without a chain, capture's
   pin arrives about 25 ps after the lane pins, so it usually gets none.
 

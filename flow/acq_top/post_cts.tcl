@@ -572,10 +572,14 @@ foreach gate [$block getInsts] {
 # partitions' own insertion delay. The chains at the clk pin go in first,
 # because each one lightens the root buffer's load and so makes every
 # branch below it earlier, the partition pins included.
+# The target is 388 ps. At 400 ps, in the build of commit 050d7b7, the
+# top's registers came 12 to 17 ps after the partitions' at SS (385.6 ps
+# against 372 to 374 ps in the lanes and 368.3 ps in capture, flat clock
+# report) while all three met within 2 ps at FF.
 set port [[$block findBTerm clk] getBBox]
 set port_location [list [ord::dbu_to_microns [expr {([$port xMin] + [$port xMax]) / 2}]] \
   [expr {[ord::dbu_to_microns [$port yMin]] - 3.0}]]
-set sink_target 400.0
+set sink_target 388.0
 delay_until top_tree $top_roots {sink_mean top} $sink_target $port_location
 delay_until divider [get_pins [get_full_name [dict get $buffers divider]]/A] {sink_mean axi} \
   $sink_target $port_location
@@ -586,11 +590,13 @@ delay_until divider [get_pins [get_full_name [dict get $buffers divider]]/A] {si
 # its tap, because a BUFx2 at the junction would drive the whole branch
 # wire. A second pass catches the change that the first chains make to the
 # trunk's load.
-# Capture's pin is aimed 14 ps after the lanes'. In the closure build its
+# Capture's pin is aimed 19 ps after the lanes'. In the build of commit
+# 050d7b7 its registers still came 4 to 6 ps before the lanes' at SS.
+# Before that, capture's pin was aimed 14 ps after the lanes'. In the closure build its
 # registers came 26 ps before the lanes' (351 against 377 ps at SS), since
 # its own tree is 7 ps shorter and its branch lost 6 ps more than theirs
 # from this estimate to the extracted wires.
-set partition_target {west 165.0 east 165.0 capture 179.0}
+set partition_target {west 165.0 east 165.0 capture 184.0}
 set branches {}
 foreach tap {west east capture} {
   set inst [$block findInst [get_full_name [dict get $buffers $tap]]]
