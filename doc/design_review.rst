@@ -118,7 +118,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        (0.39%) fed at the landings of the top's grid, whose M8 pitch is
        1.872 um; the top's own figure (2.54% VDD, 2.55% VSS at the
        command's single node) is open as a 'tool:' row, with check-ir-share
-       at 1.59% at most standing in (release build, runs/release_signoff.rst)
+       at 1.59% at most standing in (clean build, runs/clean_signoff.rst)
    * - DR-12
      - The plan did not say which skew is judged. report_clock_skew adds
        derates and uncertainty, so an 80 ps spread reads about 125 ps.
@@ -127,10 +127,10 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        included. We design for 50 ps in a partition and 60 ps flat, and the
        clock report gives both figures.
      - Flat timing clock report over flip-flop and SRAM clock pins, the
-       divider's enable register listed apart: clk spread 54.2 ps and path
-       skew 110.1 ps at SS, 64.4 and 105.8 ps at FF, both path skews open
-       in signoff/pending; clk_axi 30.5 and 83.6 ps at SS, 27.6 and 70.0 ps
-       at FF (release build, runs/release_signoff.rst)
+       divider's enable register listed apart: clk spread 30.7 ps and path
+       skew 99.0 ps at SS, 39.2 and 88.4 ps at FF; clk_axi 33.2 and
+       85.8 ps at SS, 30.4 and 71.8 ps at FF; both corners pass (clean
+       build, runs/clean_signoff.rst)
    * - DR-13
      - At 0.11 um² a cell, with scan flops 25% larger, lanes would reach 62%
        and capture 59%.

@@ -126,15 +126,15 @@ likewise be clocked at the mean arrival of the block's clk_axi registers.
      - latency after the block's clk pin, SS
      - FF
    * - equalizer's last register, result consumer
-     - 386.4 ps
-     - 218.5 ps
+     - 368.8 ps
+     - 227.2 ps
    * - AXI master
-     - 375.8 ps
-     - 209.8 ps
+     - 370.4 ps
+     - 219.1 ps
 
 These are the mean arrivals of the top's own clk registers (885) and
-clk_axi registers (269) in the flat run of the release build
-(runs/release_signoff.rst). The
+clk_axi registers (269) in the flat run of the clean build
+(runs/clean_signoff.rst). The
 chip adds the latency of its own tree up to the block's clk pin to both
 sides. A chip register that is clocked d ps later than the table gives
 takes d ps from the setup margin of the block's input paths and adds d ps
@@ -146,13 +146,13 @@ Clocks
 ------
 
 - clk is 1.0 GHz in func and 100 MHz in shift. The block's own insertion
-  delay is at most 441.6 ps at SS (limit 595 ps), and the arrival spread
-  over its registers and SRAM clock pins is 54.2 ps at SS and 64.4 ps at FF
-  (release build; the path skew between them, 110.1 and 105.8 ps, is over
-  the 100 ps target and open).
+  delay is at most 414.9 ps at SS (limit 595 ps), and the arrival spread
+  over its registers and SRAM clock pins is 30.7 ps at SS and 39.2 ps at FF
+  (clean build; the path skew between them is 99.0 and 88.4 ps, against
+  100 ps).
 - clk_axi is clk divided by two inside the block, by a clock gate that
   passes every other clk pulse. Its rising edges fall on every other clk
-  rising edge. Its insertion delay is at most 416.2 ps at SS (limit
+  rising edge. Its insertion delay is at most 412.7 ps at SS (limit
   714 ps).
 - ``axi_phase`` is a clk-domain output, high in the clk cycle that ends on a
   clk_axi rising edge. The AXI master must be clocked on those edges, either
@@ -294,7 +294,7 @@ because their drops add:
      - 0.39% on each rail
      - the same, from u_lane0's landings
 
-The figures are from the release build (runs/release_signoff.rst): the
+The figures are from the clean build (runs/clean_signoff.rst): the
 top's from its sign-off run, the partitions' and the top cells' from
 ``make check-ir-share``, which sums them to at most 1.59% a rail. The drop
 at the top is an open sign-off item. It is worst inside u_capture's area,
@@ -312,11 +312,11 @@ Power on the workload run, at the typical corner:
    * - acq_capture
      - 32.3 mW
    * - the top's own cells
-     - 3.2 mW (the whole less the partitions)
+     - 3.3 mW (the whole less the partitions)
    * - acq_top in all
-     - 122.4 mW, about 175 mA a rail
+     - 122.5 mW, about 175 mA a rail
 
-These are the sign-off runs' figures in the release build.
+These are the sign-off runs' figures in the clean build.
 
 All of these figures are estimates, because the SRAMs have typical-only
 Liberty models and the limits add a fixed SRAM power on top of them

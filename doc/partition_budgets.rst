@@ -209,68 +209,70 @@ Check against the flat run
 
 The flat run of the routed levels (``checks/boundary_report.tcl`` in the
 flat session, one corner a session) gives these worst paths across the
-boundaries. Setup is at SS and hold at FF, in ps. The release build is the
-clean run of commit 3f85227 with the top's ECO of commit b6da044
-(runs/release_signoff.rst); the closure build is commit 7dd7bd9
-(runs/acq_top_closure.rst), before the rebudget below.
+boundaries. Setup is at SS and hold at FF, in ps. The clean build is the
+clean ``make signoff`` of commit 1bd3eef (runs/clean_signoff.rst); the
+release build is the clean run of commit 3f85227 with the top's ECO of
+commit b6da044 (runs/release_signoff.rst). Both are after the rebudget
+below.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
-     - setup, closure build
-     - hold, closure build
      - setup, release build
      - hold, release build
-     - worst setup path, release build
+     - setup, clean build
+     - hold, clean build
+     - worst setup path, clean build
    * - acq_lane bc_* (from capture)
-     - +245.2
-     - +82.1
      - +199.3
      - +95.6
+     - +226.6
+     - +81.4
      - capture's bc_data register to a lane's data_word register
    * - acq_lane hyp_*
-     - +278.0
-     - +63.7
      - +284.0
      - +56.7
+     - +303.0
+     - +62.9
      - sequencer's hyp_step to a lane's step register
    * - acq_lane tbl_*
-     - +209.3
-     - +91.7
      - +167.9
      - +78.8
+     - +196.4
+     - +93.9
      - register file's table data to a lane's write data register
    * - acq_lane lres_*
-     - +17.1
-     - +29.3
      - +20.7
      - +56.6
+     - +26.7
+     - +40.0
      - a lane's lres_tbl_valid to the enable of the top's reply clock gate
    * - acq_capture fft_*
-     - +37.9
-     - +14.9
      - +19.0
      - +15.5
+     - +51.0
+     - +14.7
      - top pin to capture's input register
    * - acq_capture cap_* from the sequencer
-     - +314.2
-     - +97.2
      - +332.1
      - +76.4
+     - +325.4
+     - +106.9
      - register file's control_arm to capture's write gate enable
    * - acq_capture cap_* to the top
-     - +176.2
-     - +106.1
      - +127.0
      - +110.1
+     - +123.8
+     - +79.8
      - capture's cap_drop to the top's drop counter
 
 Every boundary path has positive slack in both builds, and every budget
-held. In the release build the FFT inputs carry the top ECO's hold buffers,
+held. In the release build the FFT inputs carry the top ECO's hold buffers.
 Before them, setup through capture's fft pins was 86 to 108 ps at SS
 (the same build's first final database, with the partitions' views); after
-them it is +19.0 ps flat, with +15.5 ps of hold at FF. The lanes'
+them it is +19.0 ps flat, with +15.5 ps of hold at FF. In the clean
+build they read +51.0 ps at SS and +14.7 ps at FF. The lanes'
 inputs leave 200 to 300 ps unused on the top's side, because the channel is
 shorter than the 350 ps planned. The lanes' result port is the tight one,
 because the top decodes a lane's result into the reply register through a

@@ -319,3 +319,23 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - top cells 1,335.7
      - release_signoff.rst
+   * - clean ``make signoff`` of commit 050d7b7 (stopped by a machine restart during the top's sign-off; flat checks by hand on its final databases)
+     - all levels
+     - routed, partitions signed off
+     - +6.9 (flat)
+     - 0
+     - +11.6 (flat)
+     - 0
+     - not run at the top
+     - not kept
+     - clean_signoff.rst
+   * - clean build: clean ``make signoff`` of commit 1bd3eef, in one go
+     - all levels
+     - routed, every sign-off check and project check
+     - +6.9 (flat)
+     - 0
+     - +11.6 (flat)
+     - 0
+     - pass
+     - top cells 1,324.7
+     - clean_signoff.rst
