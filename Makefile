@@ -225,7 +225,10 @@ clean:
 # end this recipe's shell. The recipe's shell runs with -e, so a failing
 # run is tested inside an if: outside one, a FAIL at the top ended the
 # recipe before the project checks (build of commit 67d4016).
-signoff_level = setsid -w signoff run signoff/$(1).toml -j $(NUM_CORES) > build/logs/signoff_$(1).log 2>&1; \
+# SIGNOFF_FLAGS goes to every level's run: --record renews the level's rows
+# of runs/signoff.csv from this build, --release applies the release bars.
+SIGNOFF_FLAGS ?=
+signoff_level = setsid -w signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/logs/signoff_$(1).log 2>&1; \
   tail -n 3 build/logs/signoff_$(1).log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/logs/signoff_$(1).log
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))

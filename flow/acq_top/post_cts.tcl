@@ -590,13 +590,21 @@ delay_until divider [get_pins [get_full_name [dict get $buffers divider]]/A] {si
 # its tap, because a BUFx2 at the junction would drive the whole branch
 # wire. A second pass catches the change that the first chains make to the
 # trunk's load.
-# Capture's pin is aimed 19 ps after the lanes'. In the build of commit
-# 050d7b7 its registers still came 4 to 6 ps before the lanes' at SS.
+# Capture's pin is aimed 33 ps after the lanes'. At 19 ps, in the build of
+# commits 67d4016 and 1b4a234, capture's registers came 11 to 13 ps before
+# the lanes' and 6.8 ps before the top's at SS (369.1 ps against 380.1 to
+# 382.2 and 375.9 ps, flat clock report), and the clk path skew at SS was
+# 109.0 ps: from the sequencer's cap_pass (416.4 ps) into capture's SRAM
+# address registers (332.6 ps), which lie 36.5 ps before capture's mean in
+# that build as in release 1.0. The 14 ps more put capture's mean with the
+# lanes' and take that pair to about 95 ps.
+# In the build of commit 050d7b7 capture's registers still came 4 to 6 ps
+# before the lanes' at SS with the pin aimed 19 ps after theirs.
 # Before that, capture's pin was aimed 14 ps after the lanes'. In the closure build its
 # registers came 26 ps before the lanes' (351 against 377 ps at SS), since
 # its own tree is 7 ps shorter and its branch lost 6 ps more than theirs
 # from this estimate to the extracted wires.
-set partition_target {west 165.0 east 165.0 capture 184.0}
+set partition_target {west 165.0 east 165.0 capture 198.0}
 set branches {}
 foreach tap {west east capture} {
   set inst [$block findInst [get_full_name [dict get $buffers $tap]]]

@@ -25,6 +25,12 @@ add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 # and this grid just drops vias onto the macros' horizontal M4 supply bars.
 # Straps of a grid of its own would end at the halo and float, because no
 # layer above M5 joins them to the core grid here.
+# Its vias keep three cuts a row, as the core's stacks do. Left free over a
+# 0.312 um strap, the generator made five-cut vias whose M4 pad fills the
+# whole 0.312 x 0.096 um crossing with the SRAM's bar. At the top, where the
+# SRAMs have no layout, each such pad stands alone and breaks M4.W.3 (848
+# edges in the top's sign-off of commit 67d4016). Three cuts give the core
+# stacks' 0.162 x 0.024 um pad, with the same 672 vias a rail in capture.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -33,4 +39,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -max_columns 3
