@@ -10,11 +10,13 @@ of the dispersion equalizer, a consumer for the result port, the scan
 controls and the supply. Ports and registers are specified in the interface
 notes. These notes give what the chip must do around the block.
 
-Unless a sentence says otherwise, figures come from the builds of commit
-b85a37f: the run records "acq_top routing, ECO and first full sign-off run",
-"acq_lane first full sign-off run" and "acq_capture second route and first
-full sign-off run", and the flat run and scan flush of the same
-databases. The closing build of release 1.0 will replace them.
+The sections Clock latency at the chip's registers, Clocks and Supply
+give the figures of the release 1.1 build
+(commit 1dfcaf4, runs/release_1_1.rst). Unless a sentence says otherwise,
+other figures come from the builds of commit b85a37f: the run records
+"acq_top routing, ECO and first full sign-off run", "acq_lane first full
+sign-off run" and "acq_capture second route and first full sign-off run",
+and the flat run and scan flush of the same databases.
 
 Pins
 ----
@@ -126,15 +128,15 @@ likewise be clocked at the mean arrival of the block's clk_axi registers.
      - latency after the block's clk pin, SS
      - FF
    * - equalizer's last register, result consumer
-     - 368.8 ps
-     - 227.2 ps
+     - 380.4 ps
+     - 231.0 ps
    * - AXI master
-     - 370.4 ps
-     - 219.1 ps
+     - 360.9 ps
+     - 203.6 ps
 
 These are the mean arrivals of the top's own clk registers (885) and
-clk_axi registers (269) in the flat run of the clean build
-(runs/clean_signoff.rst). The
+clk_axi registers (269) in the flat run of the release 1.1 build
+(runs/release_1_1.rst). The
 chip adds the latency of its own tree up to the block's clk pin to both
 sides. A chip register that is clocked d ps later than the table gives
 takes d ps from the setup margin of the block's input paths and adds d ps
@@ -146,13 +148,13 @@ Clocks
 ------
 
 - clk is 1.0 GHz in func and 100 MHz in shift. The block's own insertion
-  delay is at most 414.9 ps at SS (limit 595 ps), and the arrival spread
-  over its registers and SRAM clock pins is 30.7 ps at SS and 39.2 ps at FF
-  (clean build; the path skew between them is 99.0 and 88.4 ps, against
-  100 ps).
+  delay is at most 429.5 ps at SS (limit 595 ps), and the arrival spread
+  over its registers and SRAM clock pins is 30.3 ps at SS and 42.4 ps at FF
+  (release 1.1 build; the path skew between them is 103.2 ps at SS, over
+  the 100 ps limit, and 95.1 ps at FF).
 - clk_axi is clk divided by two inside the block, by a clock gate that
   passes every other clk pulse. Its rising edges fall on every other clk
-  rising edge. Its insertion delay is at most 412.7 ps at SS (limit
+  rising edge. Its insertion delay is at most 400.5 ps at SS (limit
   714 ps).
 - ``axi_phase`` is a clk-domain output, high in the clk cycle that ends on a
   clk_axi rising edge. The AXI master must be clocked on those edges, either
@@ -287,24 +289,25 @@ because their drops add:
      - fed at
    * - acq_top, bump to partition pins
      - 2%
-     - 2.54% on VDD, 2.55% on VSS at the sign-off command's single node
-       under capture (open, a 'tool:' row); the top's own cells 1.21% and
-       0.39%
+     - 1.21% on VDD (8.50 mV), 0.68% on VSS (4.77 mV) at the sign-off
+       command's node under capture; the top's own cells 0.77% and 0.40%
      - the bump array above
    * - acq_capture
      - 1%
-     - 0.35% on VDD, 0.38% on VSS
+     - 0.18% on VDD, 0.18% on VSS
      - the top's via-stack landings on its M5 straps
    * - acq_lane
      - 1%
-     - 0.39% on each rail
+     - 0.37% on VDD, 0.29% on VSS
      - the same, from u_lane0's landings
 
-The figures are from the clean build (runs/clean_signoff.rst): the
-top's from its sign-off run, the partitions' and the top cells' from
-``make check-ir-share``, which sums them to at most 1.59% a rail. The drop
-at the top is an open sign-off item. It is worst inside u_capture's area,
-which draws twice the block's mean power density.
+The figures are from the release 1.1 build (runs/release_1_1.rst): the
+top's from its sign-off run, the partitions' from their own sign-off runs
+and the top cells' from ``make check-ir-share``, which sums the top cells'
+and each partition's own drop to at most 1.15% a rail. The top's drop is
+worst inside u_capture's area, which draws twice the block's mean power
+density. In release 1.0, on 0.12 um partition straps and the earlier bump
+array, the command read 2.54% and 2.55% there (runs/clean_signoff.rst).
 
 Power on the workload run, at the typical corner:
 
@@ -314,15 +317,15 @@ Power on the workload run, at the typical corner:
    * - part
      - power
    * - each acq_lane copy
-     - 21.8 mW
+     - 21.7 mW
    * - acq_capture
-     - 32.3 mW
+     - 32.2 mW
    * - the top's own cells
-     - 3.3 mW (the whole less the partitions)
+     - 3.4 mW (the whole less the partitions)
    * - acq_top in all
-     - 122.5 mW, about 175 mA a rail
+     - 122.7 mW, about 175 mA a rail
 
-These are the sign-off runs' figures in the clean build.
+These are the sign-off runs' figures in the release 1.1 build.
 
 All of these figures are estimates, because the SRAMs have typical-only
 Liberty models and the limits add a fixed SRAM power on top of them
