@@ -589,7 +589,8 @@ have equal pads and a pad of each over the SRAM column.
 Sign-off figures of the build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the build of commits beca852 to 1b4a234 (runs/straps_build.rst):
+From the release 1.1 build (commit 1dfcaf4, runs/release_1_1.rst), with
+the build of commits beca852 to 1b4a234 (runs/straps_build.rst) beside it:
 
 .. list-table::
    :header-rows: 1
@@ -598,26 +599,32 @@ From the build of commits beca852 to 1b4a234 (runs/straps_build.rst):
      - VDD
      - VSS
      - worst at
+     - straps build
      - release 1.0
-   * - acq_top (final, and routed before its ECO)
+   * - acq_top
      - 1.21% (8.50 mV)
      - 0.68% (4.77 mV)
      - u_capture's node (31.01 and 30.63, 72.9)
+     - 1.21% and 0.68%
      - 2.54% and 2.55%
    * - acq_capture
-     - 0.16% (1.14 mV)
-     - 0.17% (1.17 mV)
-     - SRAM u_bank1_even (VDD), a clock buffer (VSS)
+     - 0.18% (1.28 mV)
+     - 0.18% (1.29 mV)
+     - SRAM u_bank1_even
+     - 0.16% and 0.17%
      - 0.35% and 0.38%
-   * - acq_lane (final, commit 1b4a234)
+   * - acq_lane
      - 0.37% (2.61 mV)
      - 0.29% (2.06 mV)
      - a clock buffer at (91.4, 17.0)
+     - 0.37% and 0.29%
      - 0.39% and 0.39%
 
-The top's figures come from its sign-off run on the final top, and the
-same figures from ``signoff run --only ir`` on the routed top's database
-before its ECO (through a copy of the top's configuration that names that
-database). They equal the estimate of commit beca852 within 0.03 mV. Each
-partition is fed at its new landings. The top's sign-off still fails on
-other items (runs/straps_build.rst).
+The top's figures come from its sign-off run on the final top; in the
+straps build the same figures came from ``signoff run --only ir`` on the
+routed top's database before its ECO as well (through a copy of the top's
+configuration that names that database). They equal the estimate of commit
+beca852 within 0.03 mV. Each partition is fed at its new landings. In
+release 1.1 the SRAM grid's M4 to M5 vias keep three cuts a row, where the
+straps build had five over the 0.312 um straps (the five-cut pads broke
+M4.W.3 at the top); capture's own drop rose by 0.02 points with it.

@@ -359,3 +359,23 @@ wires. Area is standard cells and SRAMs, in um².
      - top: M4.W.3, 848 edges
      - top cells 1,323.0
      - straps_build.rst
+   * - release 1.1 build: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 1dfcaf4 in a fresh clone, in one go, then ``signoff run --release`` at each level
+     - all levels
+     - routed; SIGNOFF PASS at every level; clock report at SS FAIL (path skew 103.2 ps)
+     - +3.4 (flat); lane +3.4, capture +23.8, top +37.0
+     - 0
+     - +10.6 (flat); lane +10.1, capture +9.6, top +9.2
+     - 0
+     - pass
+     - top cells 1,339.0
+     - release_1_1.rst
+   * - flat trials of the top's clock tree on the release 1.1 build (netlist edited in OpenSTA, not built)
+     - all levels
+     - flat timing and clock report only
+     - +3.4 (flat)
+     -
+     - +6.7 (flat, one buffer)
+     -
+     -
+     -
+     - release_1_1.rst, section Clock path skew

@@ -95,7 +95,17 @@ on the top's routed database before its ECO (a copy of the configuration
 pointing at that database and its GDS) had already passed, with no M4.W.3
 marker.
 
-RELEASE_TOP_RESULT
+``signoff run signoff/acq_top.toml -j 4 --release`` on the same databases,
+after the ``--record`` run:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record  18 of 18 items passed
+
+Its mutant check noted one survivor, mutant 102 (lane 3's table SRAM chip
+enable stuck at 1), which the testbench notes list as one that costs power
+alone.
 
 Project checks
 --------------
@@ -145,21 +155,58 @@ registers of these pairs stand:
 
 - ``u_core_agent.core_reply`` (capturing from capture) hangs on the reply
   clock gate ``u_core_agent.u_gate_reply.u_icg``, whose 70 registers get
-  their clock at 346.5 ps early, about 20 ps before most of the top's. The
-  tree step moves a gate up the tree when its registers are late, but
-  adds no delay ahead of a gate whose registers are early. Its placement
-  estimate put that gate's registers 5.1 ps early.
+  their clock at 346.5 ps early. The gate's output arrives at 315.7 ps
+  early and 366.5 ps late, so its registers lie about 10 ps before the
+  top's mean of 380.4 ps (midway between early and late). The tree step
+  moves a gate up the tree when its registers are late, but adds no delay
+  ahead of a gate whose registers are early. Its placement estimate put
+  that gate's registers 5.1 ps early.
 - ``u_sequencer.cap_pass`` (launching into capture) hangs on
   ``clkbuf_leaf_0_clk_regs``, behind three delay cells from the leaf
-  balance, and arrives at 421.5 ps late at SS. Its placement estimate put
-  that leaf 4.7 ps after the top's mean; after routing the first delay
-  cell alone takes 51.2 ps.
+  balance, and arrives at 421.5 ps late at SS, about 20 ps after the top's
+  mean. Its placement estimate put that leaf 4.7 ps after the mean; after
+  routing the first delay cell alone takes 51.2 ps.
 
 Both come from the difference between the placement estimate that the tree
-step balances on and the routed wires. The fix, for a later build, is in
-the top's clock-tree step (delay ahead of early gated branches, and a
-balance read on global-route parasitics or an ECO on the routed tree), not
-in capture's pin.
+step balances on and the routed wires.
+
+Three trial edits were then timed in flat sessions on this build's netlists
+and extraction, with the netlist edited in OpenSTA and no wires for the new
+nets (so the figures are estimates). None of them was built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clk path skew at SS
+     - at FF
+     - next worst pair at SS
+   * - one SLVT BUFx2 ahead of the reply gate
+     - 99.4 ps
+     - 88.5 ps (hold +6.7 ps flat)
+     - ``u_clock_reset.partition_rst_n`` into a lane's ``reset_n``, 99.4 ps
+   * - two SLVT BUFx2 ahead of the reply gate
+     - 102.9 ps (hold pairs into the top)
+     - not run
+     -
+   * - one BUFx2 ahead of the gate, and one of the three delay cells ahead
+       of cap_pass's leaf taken out
+     - 99.4 ps
+     - not run
+     - the same reset pair, 99.4 ps; into capture 90.7 ps
+
+One buffer would bring the figure under the limit by 0.6 ps, with a
+different pair, the partition reset register into the lanes, next in line.
+The margin is small for a structural reason: a path-skew figure counts the
+late arrival at the launching register less the early arrival at the
+capturing one, plus the 30 ps setup uncertainty, less the reconvergence
+credit. With the 5% clock derates on about 380 ps of insertion, two
+registers clocked at the same instant already read about 38 + 30 - 5 =
+63 ps, which leaves about 37 ps for their difference in arrival. The top's
+own sinks spread over 25 ps at SS and 31 ps at FF. The fix therefore needs
+the top's tree balanced on routed parasitics (delay ahead of early gated
+branches, and a leaf balance read on global-route parasitics or an ECO on
+the routed tree), not a shift of capture's pin.
 
 Before and after
 ----------------
@@ -246,4 +293,7 @@ Not done in this build
 ----------------------
 
 - The clk path skew at SS (103.2 ps) is over its limit; see above.
-- HANDOFF_RESULT
+- Nothing else. ``make handoff`` wrote 36 views from this build's final
+  databases; its manifest names commit deecd9d and a clean tree (the
+  clone was moved from 1dfcaf4 to deecd9d, which differ only in
+  runs/signoff.csv, before the manifest was written again).

@@ -24,10 +24,11 @@ Releases are named here by commit, not by tag.
 - Release 1.1 is the build of commit 1dfcaf4, whose sign-off figures were
   recorded in runs/signoff.csv by commit deecd9d (runs/release_1_1.rst).
   One `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone on an
-  empty build folder ran to its end in one go on 2026-12-23/24. The
+  empty build folder ran to its end in one go, from 23:14 UTC on
+  2026-12-23 to 02:54 UTC on 2026-12-24. The
   sign-off command gave **SIGNOFF PASS at acq_lane, acq_capture and
   acq_top**, and `signoff run --release` on the same databases gave
-  SIGNOFF PASS at RELEASE_LEVELS. signoff/pending is empty.
+  SIGNOFF PASS at all three levels as well. signoff/pending is empty.
 - **One requirement is not met in release 1.1**: the clk path skew at SS
   is 103.2 ps against 100 ps in the project's flat clock report (below,
   Open). Every other project check passes on that build.
@@ -45,7 +46,7 @@ runs/release_1_1.rst (commit 1dfcaf4).
 
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; with `--release`: RELEASE_LEVELS_SHORT | release_1_1.rst | 1dfcaf4 |
+| sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1.rst | 1dfcaf4 |
 | core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +37.0 ps on the partitions' views; flat across all levels +3.4 ps | release_1_1.rst | 1dfcaf4 |
 | hold | met at FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +9.2 ps; flat +10.6 ps | release_1_1.rst | 1dfcaf4 |
 | AXI clock | 500 MHz, divided from clk | clk_axi insertion 400.5 ps at SS, spread 32.2 ps, path skew 84.3 ps (flat) | release_1_1.rst | 1dfcaf4 |
@@ -74,7 +75,7 @@ runs, on the synthesized and the final netlists.
 |---|---|---|---|
 | sign-off, acq_lane | SIGNOFF PASS | PASS | PASS; PASS with `--release` |
 | sign-off, acq_capture | SIGNOFF PASS | PASS | PASS; PASS with `--release` |
-| sign-off, acq_top | SIGNOFF PASS | OPEN on the drop ('tool:' rows) | PASS; RELEASE_TOP with `--release` |
+| sign-off, acq_top | SIGNOFF PASS | OPEN on the drop ('tool:' rows) | PASS; PASS with `--release` |
 | top drop at u_capture's node | 2% | 2.54% VDD, 2.55% VSS | 1.21% VDD (8.50 mV), 0.68% VSS (4.77 mV) |
 | partition drop | 1% | capture 0.35% and 0.38%, lane 0.39% | capture 0.18% and 0.18%, lane 0.37% and 0.29% |
 | setup at SS | met | lane +7.7, capture +2.3, top +23.3 ps; flat +6.9 ps | lane +3.4, capture +23.8, top +37.0 ps; flat +3.4 ps |
@@ -113,10 +114,16 @@ Open:
   together, so moving capture's pin cannot bring both under 100 ps. The
   top registers of both pairs sit where the placement estimate that the
   tree step balances on differs from the routed wires: the reply clock
-  gate's 70 registers come about 20 ps early, and the leaf that carries
-  cap_pass, behind three delay cells, comes late (runs/release_1_1.rst,
-  section Clock path skew). The fix belongs in the top's clock-tree step
-  and needs a rebuild of the top from its tree; it has not been made.
+  gate's 70 registers come about 10 ps before the top's mean at SS, and
+  the leaf that carries cap_pass, behind three delay cells, about 20 ps
+  after it (runs/release_1_1.rst,
+  section Clock path skew). A flat trial with one delay buffer ahead of
+  the reply gate, edited in the netlist and not built, read 99.4 ps, with
+  the partition reset register into the lanes next at 99.4 ps: with 5%
+  clock derates on about 380 ps of insertion and 30 ps of uncertainty, two
+  registers clocked together already read about 63 ps. The fix belongs in
+  the top's clock-tree step, balanced on routed parasitics, and needs a
+  rebuild of the top from its tree; it has not been made.
 - The lane's setup margin is +3.4 ps, on the rotation-multiply stage
   (`u_correlator.correlation_i[3]` to `g_ramp[0].u_ramp.i_sin_high[22]`),
   whose launch clock came 48 ps after its capture clock in an earlier
