@@ -369,7 +369,7 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - top cells 1,339.0
      - release_1_1.rst
-   * - flat trials of the top's clock tree on the release 1.1 build (netlist edited in OpenSTA, not built)
+   * - flat trials of the top's clock tree on the release 1.1 build (``checks/clock_trial.tcl``, netlist edited in OpenSTA, not built)
      - all levels
      - flat timing and clock report only
      - +3.4 (flat)

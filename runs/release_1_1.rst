@@ -171,8 +171,22 @@ Both come from the difference between the placement estimate that the tree
 step balances on and the routed wires.
 
 Three trial edits were then timed in flat sessions on this build's netlists
-and extraction, with the netlist edited in OpenSTA and no wires for the new
-nets (so the figures are estimates). None of them was built:
+and extraction by ``checks/clock_trial.tcl``, which edits the netlist in
+OpenSTA before the flat timing and the clock report run; the new nets have
+no wires, so the figures are estimates. None of the edits was built. The
+runs were, from the build's root:
+
+.. code-block:: text
+
+   FLAT_CORNER=slow CLOCK_TRIAL_DELAY='u_core_agent.u_gate_reply.u_icg/CLK:1' \
+     sta -no_splash -threads 2 -exit checks/clock_trial.tcl     (and FLAT_CORNER=fast)
+   FLAT_CORNER=slow CLOCK_TRIAL_DELAY='u_core_agent.u_gate_reply.u_icg/CLK:2' ...
+   FLAT_CORNER=slow CLOCK_TRIAL_DELAY='u_core_agent.u_gate_reply.u_icg/CLK:1' \
+     CLOCK_TRIAL_BYPASS='balance_leaf_0_clk_regs_delay4282' ...
+
+The script fails on an edit it cannot make: with a pin that does not
+exist (``no_such_gate/CLK``) it printed ``CHECK flat_timing_fast FAIL
+trial-pin`` and exited 1.
 
 .. list-table::
    :header-rows: 1
