@@ -179,6 +179,10 @@ off.
   built databases. `make check-grid-drc` runs the flow's KLayout deck on the
   top's power grid at its floorplan, and `make check-ir-share` adds the
   top's own drop to each partition's from the sign-off runs' files.
+- `checks/clock_trial.tcl` times a clock-tree edit in the flat session
+  before it is built (delay cells ahead of a clock pin, or a buffer taken
+  out), with the flat timing and the clock report; its header gives the
+  command. The new nets have no wires, so its figures are estimates.
 - `flow/common/ir_estimate.tcl` estimates the top's drop on a top database
   before a build (the power notes, section Fourth attempt, give its inputs and
   how it compares with sign-off).
