@@ -15,6 +15,13 @@ ECO_SESSIONS.acq_top := slow fast slow
 # setup at SS. Its fast session alone put hold buffers on the inputs
 # that broke their setup by 88 ps.
 ECO_REPAIR_DESIGN.acq_top := 1
+# The top's first session balances the top's clock leaves and gated
+# branches on the routed extraction before it repairs (the reasons are in
+# the script). The later sessions time and repair the result.
+ECO_CLOCK_BALANCE.acq_top := flow/acq_top/clock_balance.tcl
+# The script is hashed with the top's ECO stage (top_files.eco in
+# flow/acq_top/top.mk), so that a change to it reruns the ECO alone.
+top_files.eco += $(ECO_CLOCK_BALANCE.acq_top)
 # The lane's ECO repairs slew and may buffer for setup. In the build of
 # commit 67d4016 its routed database had 14 pins at 0.326 ns against the
 # 0.32 ns limit at SS, and sizing alone left one rotation-multiply path
@@ -72,6 +79,7 @@ build/$(1)/eco.odb: build/$(1)/finish.odb build/$(1)/stamps/eco.sha
 	    ECO_ODB=$$$$input ECO_SPEF=$$$$spef ECO_SDC=constraints/$(1).flow.sdc \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN.$(1)),$(ECO_HOLD_MARGIN)) \
 	    ECO_REPAIR_DESIGN=$(or $(ECO_REPAIR_DESIGN.$(1)),0) 'ECO_RELEASE_PINS=$(ECO_RELEASE_PINS.$(1))' \
+	    "ECO_CLOCK_BALANCE=$$$$([ $$$$session -eq 1 ] && echo '$(ECO_CLOCK_BALANCE.$(1))')" \
 	    "ECO_SETUP_SEQUENCE=$$$$([ $$$$session -eq 1 ] && echo '$(call eco_first_sequence,$(1))' || echo sizeup)" || exit 1; \
 	  input=build/$(1)/results/asap7/$(1)/eco/6_1_fill.odb; \
 	done

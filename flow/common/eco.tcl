@@ -55,6 +55,20 @@ remove_fillers
 global_route -start_incremental
 set original [snapshot $block]
 
+# CLOCK BALANCE
+# ECO_CLOCK_BALANCE names a level's script that brings the groups of its
+# clock tree nearer their mean on this extraction before repair (the
+# top's flow/acq_top/clock_balance.tcl). eco.mk sets it for the first
+# session alone, at the slow corner, so that the fast session's hold
+# repair sees the balanced tree.
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne ""} {
+  if {$::env(CORNERS) ne "slow"} {
+    error "eco: ECO_CLOCK_BALANCE is set for corners $::env(CORNERS), not slow alone"
+  }
+  source $::env(ECO_CLOCK_BALANCE)
+  ::clock_balance::run
+}
+
 # RELEASED NETS
 # Nets that the flow kept out of repair before routing may be repaired
 # here: the nets of the block pins that ECO_RELEASE_PINS names, and for a
