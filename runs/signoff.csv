@@ -29,17 +29,17 @@ acq_lane,timed_endpoints,7463
 acq_lane,wire_length_um,187782
 acq_top,bench_grid_cycles,24631
 acq_top,bench_ramps_per_lane,2
-acq_top,cell_area_um2,1338.98
+acq_top,cell_area_um2,1337.82
 acq_top,core_area_um2,63152.2
 acq_top,die_area_um2,64325.4
 acq_top,excepted_endpoints,177
 acq_top,exceptions,6
 acq_top,grid_cycles_at_three_ramps,16420.7
-acq_top,hold_slack_ns,0.009208
+acq_top,hold_slack_ns,0.007779
 acq_top,max_delays_ns,2.9
 acq_top,period_ns,1
-acq_top,power_mw,122.651
-acq_top,setup_slack_ns,0.036963
+acq_top,power_mw,122.557
+acq_top,setup_slack_ns,0.029646
 acq_top,synth_cells,6981
 acq_top,timed_endpoints,6659
-acq_top,wire_length_um,190053
+acq_top,wire_length_um,190145
