@@ -162,6 +162,40 @@ points matter:
   36 ps before capture's own mean in that build and in release 1.0, so the
   pair gains what capture's whole tree gains.
 
+Balance on the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage balances on placement estimates, and routing moves each
+leaf and gated branch by up to 10 ps either way, not the same way for all.
+In the first release 1.1 build (commit 1dfcaf4, runs/release_1_1.rst) the
+top's routed leaves spread from 11 ps before to 12 ps after the mean of
+the top's clk registers at SS, and capture's registers came 6.4 ps after
+the lanes'; the clk path skew at SS was 103.2 ps. The top's first ECO
+session therefore balances the tree again on the routed database's own
+extraction, before it repairs (``flow/acq_top/clock_balance.tcl``, run by
+``flow/common/eco.tcl`` in that session alone, at the slow corner):
+
+- Each group of the top's clk registers, the registers on one leaf or
+  branch buffer, that lies more than 3 ps from the mean measured before
+  the balance gets the one master swap that brings it nearest the mean,
+  among the cells that serve that group alone: its leaf or branch buffer
+  (LVT or RVT BUFx12f, BUFx16f or BUFx24) or one of the stage's delay
+  cells ahead of it (SLVT BUFx2, BUFx3 or BUFx4f). Three passes catch the
+  change that a swap makes to its neighbours' load.
+- Capture's pin is aimed 29.0 ps after the mean of the lane pins, through
+  the cells of capture's branch alone. Capture's registers sit 29.0 ps
+  nearer their pin than the lanes' do to theirs (202.8 against 231.8 ps at
+  SS in the first release 1.1 build, flat clock report), so that aim puts
+  capture's registers with the lanes'. The aim comes from that build's
+  figures and holds while the partitions' own trees stay as they are.
+
+A swap keeps every net and its extracted wires, so the figures that choose
+it are those of the routed tree. The ECO then legalizes the swapped cells
+and reroutes their nets, and its fast and second slow sessions repair hold
+and setup on the new extraction. Shared cells (the chain at the clk pin,
+the tree builder's upper levels, the clock gates, the junction and the
+lane taps) are not swapped, and clk_axi's groups are left as they are.
+
 With two corners loaded, OpenSTA mixes the corners in a generated clock's
 latency (the clk_axi sinks read 409 ps in the flow's session and 479 ps
 with the slow corner alone). The flow therefore removes clk_axi while it
@@ -282,30 +316,36 @@ the judged rows only. The SRAM models have one typical view, read at both
 corners, so the SRAM rows are estimates.
 
 The table below comes from the release 1.1 build (``make signoff`` of
-commit 1dfcaf4, runs/release_1_1.rst). The clk path skew at SS is
-103.2 ps, over the 100 ps limit, and the check fails there; at FF it is
-95.1 ps, and clk_axi's are 84.3 and 71.3 ps. The worst pair at both
-corners is now the other direction across capture's boundary: capture's
+commit 4d52b7b, runs/release_1_1_rebuild.rst), in which the top's first
+ECO session balanced the tree on its routed extraction (section Balance
+on the routed tree). The clk path skew is 96.8 ps at SS and 87.3 ps at
+FF, and clk_axi's 84.2 and 71.3 ps. The worst pair at SS runs from the
+sequencer's cap_pass (419.1 ps, late arrival) into capture's SRAM address
+registers (347.5 ps, early arrival); at FF it runs from capture's
+``u_reader.bc_data`` registers into the top's ``u_core_agent.core_reply``
+registers. The top's own clk sinks spread over 16.6 ps at SS (25.2 ps in
+the first release 1.1 build), and capture's registers came 2.8 ps after
+the lanes' mean (6.4 ps before).
+
+In the first release 1.1 build (commit 1dfcaf4, runs/release_1_1.rst),
+built without that balance, the figures were 103.2 ps at SS, over the
+limit, and 95.1 ps at FF. Its worst pair ran from capture's
 ``u_reader.bc_data`` registers (424.6 ps, late arrival at SS) into the
-top's ``u_core_agent.core_reply`` registers (346.5 ps, early arrival),
-which are among the top's earliest sinks. The pair of the build before,
-the sequencer's cap_pass into capture's SRAM address registers, is no
-longer among the worst: the path skew into capture's sinks is 97.7 ps.
-The two directions together need 200.9 ps, so no shift of capture's pin
-alone brings both under 100 ps; the top's registers on these paths have
-to come closer to each other (open in the README).
+top's ``u_core_agent.core_reply`` registers (346.5 ps, early), and the
+pair into capture's sinks was at 97.7 ps: together they needed 200.9 ps,
+so no shift of capture's pin alone could bring both under 100 ps.
 
 In release 1.0 (clean build of commit 1bd3eef, runs/clean_signoff.rst)
 the figures were 99.0 ps at SS and 88.4 ps at FF, and clk_axi's 85.8 and
-71.8 ps. With its tap beside the pin, capture's clock pin sees a 19.4 ps
-edge at SS and 14.6 ps at FF in this build, where it saw 90 ps in the
+71.8 ps. With its tap beside the pin, capture's clock pin sees a 19.3 ps
+edge at SS and 14.6 ps at FF in the release 1.1 build, where it saw 90 ps in the
 release build of commit 3f85227 (runs/release_signoff.rst), whose clk path
 skew was 110.1 ps at SS and 105.8 ps at FF.
 
 .. clock report excerpt begin
 
-Generated by checks/clocking_excerpt.py from the clock report of the release 1.1 build (make signoff of commit 1dfcaf4, runs/release_1_1.rst).
-The check gave FAIL at SS and PASS at FF.
+Generated by checks/clocking_excerpt.py from the clock report of the release 1.1 build (make signoff of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+The check gave PASS at SS and PASS at FF.
 
 .. list-table::
    :header-rows: 1
@@ -319,114 +359,114 @@ The check gave FAIL at SS and PASS at FF.
      - limits
    * - port ``u_capture/clk``
      - clk
-     - 169.9 to 197.7; edge 19.4 (views 40)
-     - 24.1 / 97.7 (setup)
-     - 113.4 to 131.0; edge 14.6 (views 25)
-     - 19.6 / 67.8 (setup)
+     - 168.5 to 195.5; edge 19.3 (views 40)
+     - 24.1 / 96.8 (setup)
+     - 113.5 to 131.1; edge 14.6 (views 25)
+     - 19.6 / 69.5 (setup)
      - 595 / 100
    * - port ``u_lane0/clk``
      - clk
-     - 137.4 to 161.7; edge 30.2 (views 40)
-     - 17.2 / 97.6 (setup)
-     - 89.6 to 105.0; edge 22.2 (views 25)
-     - 14.0 / 71.2 (setup)
+     - 139.3 to 163.9; edge 30.5 (views 40)
+     - 17.2 / 92.0 (setup)
+     - 91.4 to 107.1; edge 22.5 (views 25)
+     - 14.0 / 69.2 (setup)
      - 595 / 100
    * - port ``u_lane1/clk``
      - clk
-     - 135.4 to 159.2; edge 31.7 (views 40)
-     - 17.2 / 99.3 (setup)
-     - 87.6 to 102.7; edge 24.2 (views 25)
-     - 14.0 / 72.9 (setup)
+     - 136.8 to 160.8; edge 31.7 (views 40)
+     - 17.2 / 94.2 (setup)
+     - 89.1 to 104.4; edge 24.2 (views 25)
+     - 14.0 / 71.3 (setup)
      - 595 / 100
    * - port ``u_lane2/clk``
      - clk
-     - 137.4 to 161.8; edge 30.3 (views 40)
-     - 17.2 / 97.5 (setup)
-     - 89.6 to 105.0; edge 22.2 (views 25)
-     - 14.0 / 71.2 (setup)
+     - 139.3 to 163.9; edge 30.5 (views 40)
+     - 17.2 / 92.0 (setup)
+     - 91.5 to 107.2; edge 22.5 (views 25)
+     - 14.0 / 69.1 (setup)
      - 595 / 100
    * - port ``u_lane3/clk``
      - clk
-     - 135.2 to 159.0; edge 31.5 (views 40)
-     - 17.2 / 99.4 (setup)
-     - 87.5 to 102.5; edge 23.9 (views 25)
-     - 14.0 / 73.0 (setup)
+     - 136.7 to 160.7; edge 31.5 (views 40)
+     - 17.2 / 94.4 (setup)
+     - 88.9 to 104.2; edge 23.9 (views 25)
+     - 14.0 / 71.5 (setup)
      - 595 / 100
    * - SRAM ``u_capture/u_bank0_even.u_macro/clk``
      - clk
-     - 371.2 to 426.5
+     - 369.8 to 424.3
      - 76.5 (setup)
-     - 243.1 to 278.0
+     - 243.3 to 278.0
      - 67.8 (setup)
      - 595 / 100
    * - SRAM ``u_capture/u_bank0_odd.u_macro/clk``
      - clk
-     - 368.3 to 422.9
+     - 366.9 to 420.7
      - 72.9 (setup)
-     - 240.3 to 274.6
+     - 240.5 to 274.6
      - 64.4 (setup)
      - 595 / 100
    * - SRAM ``u_capture/u_bank1_even.u_macro/clk``
      - clk
-     - 361.8 to 415.5
+     - 360.5 to 413.3
      - 67.3 (setup)
-     - 235.1 to 268.6
+     - 235.3 to 268.7
      - 58.5 (setup)
      - 595 / 100
    * - SRAM ``u_capture/u_bank1_odd.u_macro/clk``
      - clk
-     - 365.4 to 419.7
+     - 364.0 to 417.5
      - 69.8 (setup)
-     - 238.4 to 272.5
+     - 238.6 to 272.5
      - 62.3 (setup)
      - 595 / 100
    * - SRAM ``u_lane0/u_table.u_macro/clk``
      - clk
-     - 358.5 to 412.3
-     - 76.2 (setup)
-     - 231.6 to 265.3
+     - 360.5 to 414.5
+     - 76.3 (setup)
+     - 233.5 to 267.5
      - 65.0 (setup)
      - 595 / 100
    * - SRAM ``u_lane1/u_table.u_macro/clk``
      - clk
-     - 356.8 to 410.2
+     - 358.3 to 411.8
      - 76.5 (setup)
-     - 229.9 to 263.4
+     - 231.4 to 265.1
      - 65.2 (setup)
      - 595 / 100
    * - SRAM ``u_lane2/u_table.u_macro/clk``
      - clk
-     - 358.6 to 412.3
-     - 76.2 (setup)
-     - 231.6 to 265.3
+     - 360.5 to 414.5
+     - 76.3 (setup)
+     - 233.5 to 267.6
      - 65.0 (setup)
      - 595 / 100
    * - SRAM ``u_lane3/u_table.u_macro/clk``
      - clk
-     - 356.7 to 410.0
+     - 358.1 to 411.6
      - 76.4 (setup)
-     - 229.7 to 263.1
+     - 231.2 to 264.9
      - 65.2 (setup)
      - 595 / 100
    * - all sinks (judged)
      - clk
-     - 429.5
-     - 30.3 / 103.2
+     - 427.3
+     - 25.2 / 96.8
      - 278.0
-     - 42.4 / 95.1
+     - 39.0 / 87.3
      - 595 / 100
    * - all sinks (judged)
      - clk_axi
-     - 400.5
-     - 32.2 / 84.3
-     - 231.6
+     - 401.9
+     - 32.2 / 84.2
+     - 232.8
      - 29.0 / 71.3
      - 714 / 100
    * - divider's toggle register ``u_clock_reset.u_clock_divider.enable$_DFF_PN0_/CLK``, source of clk_axi (not judged)
      - clk
-     - 141.2 to 161.7
+     - 142.6 to 163.2
      -
-     - 86.1 to 98.1
+     - 87.3 to 99.5
      -
      - not judged
    * - clock gate pins (information)
@@ -439,12 +479,10 @@ The check gave FAIL at SS and PASS at FF.
    * - clock gate pins (information)
      - clk_axi
      -
-     - 144.2 (setup)
+     - 144.1 (setup)
      -
-     - 103.6 (setup)
+     - 103.5 (setup)
      - not judged
-
-SS: clk: path skew 103.2 over 100 ps.
 
 .. clock report excerpt end
 

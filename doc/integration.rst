@@ -12,7 +12,7 @@ notes. These notes give what the chip must do around the block.
 
 The sections Clock latency at the chip's registers, Clocks and Supply
 give the figures of the release 1.1 build
-(commit 1dfcaf4, runs/release_1_1.rst). Unless a sentence says otherwise,
+(commit 4d52b7b, runs/release_1_1_rebuild.rst). Unless a sentence says otherwise,
 other figures come from the builds of commit b85a37f: the run records
 "acq_top routing, ECO and first full sign-off run", "acq_lane first full
 sign-off run" and "acq_capture second route and first full sign-off run",
@@ -128,15 +128,15 @@ likewise be clocked at the mean arrival of the block's clk_axi registers.
      - latency after the block's clk pin, SS
      - FF
    * - equalizer's last register, result consumer
-     - 380.4 ps
-     - 231.0 ps
+     - 382.3 ps
+     - 231.5 ps
    * - AXI master
-     - 360.9 ps
-     - 203.6 ps
+     - 362.2 ps
+     - 204.7 ps
 
 These are the mean arrivals of the top's own clk registers (885) and
 clk_axi registers (269) in the flat run of the release 1.1 build
-(runs/release_1_1.rst). The
+(runs/release_1_1_rebuild.rst). The
 chip adds the latency of its own tree up to the block's clk pin to both
 sides. A chip register that is clocked d ps later than the table gives
 takes d ps from the setup margin of the block's input paths and adds d ps
@@ -148,13 +148,13 @@ Clocks
 ------
 
 - clk is 1.0 GHz in func and 100 MHz in shift. The block's own insertion
-  delay is at most 429.5 ps at SS (limit 595 ps), and the arrival spread
-  over its registers and SRAM clock pins is 30.3 ps at SS and 42.4 ps at FF
-  (release 1.1 build; the path skew between them is 103.2 ps at SS, over
-  the 100 ps limit, and 95.1 ps at FF).
+  delay is at most 427.3 ps at SS (limit 595 ps), and the arrival spread
+  over its registers and SRAM clock pins is 25.2 ps at SS and 39.0 ps at FF
+  (release 1.1 build; the path skew between them is 96.8 ps at SS and
+  87.3 ps at FF, limit 100 ps).
 - clk_axi is clk divided by two inside the block, by a clock gate that
   passes every other clk pulse. Its rising edges fall on every other clk
-  rising edge. Its insertion delay is at most 400.5 ps at SS (limit
+  rising edge. Its insertion delay is at most 401.9 ps at SS (limit
   714 ps).
 - ``axi_phase`` is a clk-domain output, high in the clk cycle that ends on a
   clk_axi rising edge. The AXI master must be clocked on those edges, either
@@ -301,7 +301,7 @@ because their drops add:
      - 0.37% on VDD, 0.29% on VSS
      - the same, from u_lane0's landings
 
-The figures are from the release 1.1 build (runs/release_1_1.rst): the
+The figures are from the release 1.1 build (runs/release_1_1_rebuild.rst): the
 top's from its sign-off run, the partitions' from their own sign-off runs
 and the top cells' from ``make check-ir-share``, which sums the top cells'
 and each partition's own drop to at most 1.15% a rail. The top's drop is
@@ -323,7 +323,7 @@ Power on the workload run, at the typical corner:
    * - the top's own cells
      - 3.4 mW (the whole less the partitions)
    * - acq_top in all
-     - 122.7 mW, about 175 mA a rail
+     - 122.6 mW, about 175 mA a rail
 
 These are the sign-off runs' figures in the release 1.1 build.
 

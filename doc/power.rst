@@ -589,8 +589,10 @@ have equal pads and a pad of each over the SRAM column.
 Sign-off figures of the build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release 1.1 build (commit 1dfcaf4, runs/release_1_1.rst), with
-the build of commits beca852 to 1b4a234 (runs/straps_build.rst) beside it:
+From the release 1.1 build (commit 4d52b7b, runs/release_1_1_rebuild.rst;
+the first release 1.1 build, of commit 1dfcaf4, read the same figures to
+the last digit), with the build of commits beca852 to 1b4a234
+(runs/straps_build.rst) beside it:
 
 .. list-table::
    :header-rows: 1

@@ -359,7 +359,7 @@ wires. Area is standard cells and SRAMs, in um².
      - top: M4.W.3, 848 edges
      - top cells 1,323.0
      - straps_build.rst
-   * - release 1.1 build: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 1dfcaf4 in a fresh clone, in one go, then ``signoff run --release`` at each level
+   * - first release 1.1 build: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 1dfcaf4 in a fresh clone, in one go, then ``signoff run --release`` at each level
      - all levels
      - routed; SIGNOFF PASS at every level; clock report at SS FAIL (path skew 103.2 ps)
      - +3.4 (flat); lane +3.4, capture +23.8, top +37.0
@@ -369,7 +369,7 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - top cells 1,339.0
      - release_1_1.rst
-   * - flat trials of the top's clock tree on the release 1.1 build (``checks/clock_trial.tcl``, netlist edited in OpenSTA, not built)
+   * - flat trials of the top's clock tree on the first release 1.1 build (``checks/clock_trial.tcl``, netlist edited in OpenSTA, not built)
      - all levels
      - flat timing and clock report only
      - +3.4 (flat)
@@ -379,3 +379,23 @@ wires. Area is standard cells and SRAMs, in um².
      -
      -
      - release_1_1.rst, section Clock path skew
+   * - trial of the clock balance (``flow/acq_top/clock_balance.tcl``) on the first release 1.1 build's final top database, then a flat session on the edited netlist with the unchanged extraction (not built)
+     - all levels
+     - flat timing and clock report only; clk path skew 95.9 ps at SS, 91.5 ps at FF
+     - +3.4 (flat)
+     -
+     - +10.6 (flat)
+     -
+     -
+     -
+     - release_1_1_rebuild.rst, section What changed
+   * - release 1.1 build: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 4d52b7b in a clean clone on the first release 1.1 build's folder, in one go (the three ECOs, the top's finish, every sign-off and check ran again), then ``signoff run --release`` at each level
+     - all levels
+     - routed; SIGNOFF PASS at every level; every project check passes (clk path skew 96.8 ps at SS)
+     - +3.4 (flat); lane +3.4, capture +23.8, top +29.6
+     - 0
+     - +10.6 (flat); lane +10.1, capture +9.6, top +7.8
+     - 0
+     - pass
+     - top cells 1,337.8
+     - release_1_1_rebuild.rst

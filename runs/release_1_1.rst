@@ -1,5 +1,10 @@
-Release 1.1 build: ``make signoff`` of commit 1dfcaf4 in one go
-===============================================================
+First release 1.1 build: ``make signoff`` of commit 1dfcaf4 in one go
+=====================================================================
+
+Release 1.1 is the later build of commit 4d52b7b on this build's folder
+(runs/release_1_1_rebuild.rst), whose ECO balances the top's clock tree on
+its routed wires. This record is the first build, which left the clk path
+skew at SS at 103.2 ps.
 
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 1dfcaf4 on an empty build folder, from 23:14 UTC on 2026-12-23 to 02:54
@@ -306,7 +311,9 @@ the M8 and M9 straps left out (GDS layers 80 and up).
 Not done in this build
 ----------------------
 
-- The clk path skew at SS (103.2 ps) is over its limit; see above.
+- The clk path skew at SS (103.2 ps) is over its limit; see above. The
+  rebuild of commit 4d52b7b brought it to 96.8 ps
+  (runs/release_1_1_rebuild.rst).
 - Nothing else. ``make handoff`` wrote 36 views from this build's final
   databases; its manifest names commit deecd9d and a clean tree (the
   clone was moved from 1dfcaf4 to deecd9d, which differ only in

@@ -21,17 +21,22 @@ Pictures of each partition are in runs/.
 
 Releases are named here by commit, not by tag.
 
-- Release 1.1 is the build of commit 1dfcaf4, whose sign-off figures were
-  recorded in runs/signoff.csv by commit deecd9d (runs/release_1_1.rst).
-  One `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone on an
-  empty build folder ran to its end in one go, from 23:14 UTC on
-  2026-12-23 to 02:54 UTC on 2026-12-24. The
-  sign-off command gave **SIGNOFF PASS at acq_lane, acq_capture and
-  acq_top**, and `signoff run --release` on the same databases gave
-  SIGNOFF PASS at all three levels as well. signoff/pending is empty.
-- **One requirement is not met in release 1.1**: the clk path skew at SS
-  is 103.2 ps against 100 ps in the project's flat clock report (below,
-  Open). Every other project check passes on that build.
+- Release 1.1 is the build of commit 4d52b7b, whose sign-off figures were
+  recorded in runs/signoff.csv by commit c8fb321
+  (runs/release_1_1_rebuild.rst). One `make -j3 signoff
+  SIGNOFF_FLAGS=--record` in a clone checked out clean at 4d52b7b ran to
+  its end in one go, from 05:45 to 08:12 UTC on 2026-12-24, on the build
+  folder of the first release 1.1 build, so only the stages whose inputs'
+  content had changed ran again (the three ECOs, the top's finish, every
+  sign-off and the project's checks). The sign-off command gave
+  **SIGNOFF PASS at acq_lane, acq_capture and acq_top**, and `signoff run
+  --release` on the same databases gave SIGNOFF PASS at all three levels as
+  well. signoff/pending is empty, and every project check passes, the
+  clock report included (clk path skew 96.8 ps at SS, 87.3 ps at FF).
+- The first release 1.1 build, of commit 1dfcaf4 from an empty build folder
+  (runs/release_1_1.rst), passed sign-off at all three levels too, but its
+  clk path skew at SS was 103.2 ps against 100 ps. Commit 4d52b7b balances
+  the top's clock tree again on its routed wires in the top's ECO.
 - Release 1.0 is the clean build of commit 1bd3eef (runs/clean_signoff.rst).
   It left the top at SIGNOFF OPEN on the static drop at u_capture's node
   (2.54% VDD, 2.55% VSS against 2%).
@@ -42,50 +47,50 @@ Figures are at SS (0.63 V, 100 C) for setup and FF for hold, from sign-off's
 timing with extracted parasitics unless the row says otherwise. Figures that
 rest on the fakeram SRAMs' typical-only model are estimates. The run record
 under runs/ says how each figure was made. "release 1.1" is the build of
-runs/release_1_1.rst (commit 1dfcaf4).
+runs/release_1_1_rebuild.rst (commit 4d52b7b).
 
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1.rst | 1dfcaf4 |
-| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +37.0 ps on the partitions' views; flat across all levels +3.4 ps | release_1_1.rst | 1dfcaf4 |
-| hold | met at FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +9.2 ps; flat +10.6 ps | release_1_1.rst | 1dfcaf4 |
-| AXI clock | 500 MHz, divided from clk | clk_axi insertion 400.5 ps at SS, spread 32.2 ps, path skew 84.3 ps (flat) | release_1_1.rst | 1dfcaf4 |
+| sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1_rebuild.rst | 4d52b7b |
+| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps | release_1_1_rebuild.rst | 4d52b7b |
+| hold | met at FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps | release_1_1_rebuild.rst | 4d52b7b |
+| AXI clock | 500 MHz, divided from clk | clk_axi insertion 401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (flat) | release_1_1_rebuild.rst | 4d52b7b |
 | grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | 7dd7bd9 |
 | cells | about 118,000 (requirements' estimate); planned about 185,000 at synthesis and 174,000 placed | 185,037 at synthesis | first_synthesis.rst | 9c71329 |
-| outline | 67,000, 11,400 and 8,400 um² | 64,325, 10,863 and 7,946 um² | release_1_1.rst | 1dfcaf4 |
-| utilization | capture 52%, lanes 54% | 54.6%, 56.6% routed (within 3 points) | release_1_1.rst | 1dfcaf4 |
-| channels | at most 12 um | widest 9.96 um | release_1_1.rst | 1dfcaf4 |
-| SLVT share | at most 25% of cells | lane 19.4%, capture 19.4%, top 8.9% | release_1_1.rst | 1dfcaf4 |
-| hold buffers | under 8% of cell area | lane 2.05%, capture 3.84%, top 7.19% of each level's own cell area | release_1_1.rst | 1dfcaf4 |
-| insertion delay | 595 ps clk, 714 ps clk_axi | clk 429.5 ps and clk_axi 400.5 ps at SS (flat) | release_1_1.rst | 1dfcaf4 |
-| skew | 100 ps | **not met at SS**: clk path skew 103.2 ps at SS, 95.1 ps at FF; clk spread 30.3 and 42.4 ps; clk_axi path skew 84.3 and 71.3 ps (flat, SRAM pins included) | release_1_1.rst | 1dfcaf4 |
-| IR drop | 1% a partition, 2% top | top 1.21% (VDD, 8.50 mV) and 0.68% (VSS, 4.77 mV) at u_capture in sign-off; capture 0.18% and 0.18%, lane 0.37% and 0.29% in their own runs; check-ir-share passes | release_1_1.rst, doc/power.rst | 1dfcaf4 |
-| power | | top 122.7 mW on the workload, lane 21.7 mW each, capture 32.2 mW; estimates, typical-only SRAM models | release_1_1.rst | 1dfcaf4 |
+| outline | 67,000, 11,400 and 8,400 um² | 64,325, 10,863 and 7,946 um² | release_1_1_rebuild.rst | 4d52b7b |
+| utilization | capture 52%, lanes 54% | 54.6%, 56.6% routed (within 3 points) | release_1_1_rebuild.rst | 4d52b7b |
+| channels | at most 12 um | widest 9.96 um | release_1_1_rebuild.rst | 4d52b7b |
+| SLVT share | at most 25% of cells | lane 19.4%, capture 19.4%, top 8.9% | release_1_1_rebuild.rst | 4d52b7b |
+| hold buffers | under 8% of cell area | lane 2.05%, capture 3.84%, top 7.26% of each level's own cell area | release_1_1_rebuild.rst | 4d52b7b |
+| insertion delay | 595 ps clk, 714 ps clk_axi | clk 427.3 ps and clk_axi 401.9 ps at SS (flat) | release_1_1_rebuild.rst | 4d52b7b |
+| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included) | release_1_1_rebuild.rst | 4d52b7b |
+| IR drop | 1% a partition, 2% top | top 1.21% (VDD, 8.50 mV) and 0.68% (VSS, 4.77 mV) at u_capture in sign-off; capture 0.18% and 0.18%, lane 0.37% and 0.29% in their own runs; check-ir-share passes | release_1_1_rebuild.rst, doc/power.rst | 4d52b7b |
+| power | | top 122.6 mW on the workload, lane 21.7 mW each, capture 32.2 mW; estimates, typical-only SRAM models | release_1_1_rebuild.rst | 4d52b7b |
 | coverage | 90% of lines and branches | 99.7% and 99.3% at the top | bench, in CI | b85a37f |
 | mutants | 85% drawn, 70% control | top 100.0% and 95%, lane 93.3% and 90%, capture 93.3% and 100% | tb/README.rst | b85a37f |
-| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | release_1_1.rst | 1dfcaf4 |
-| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, release_1_1.rst | 1dfcaf4 |
+| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | release_1_1_rebuild.rst | 4d52b7b |
+| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, release_1_1_rebuild.rst | 4d52b7b |
 
 The testbench passes all twelve runs on the RTL and, in each level's gate-level
 runs, on the synthesized and the final netlists.
 
 ## Release 1.1 against release 1.0
 
-| figure | limit | release 1.0 (build of 1bd3eef) | release 1.1 (build of 1dfcaf4) |
+| figure | limit | release 1.0 (build of 1bd3eef) | release 1.1 (build of 4d52b7b) |
 |---|---|---|---|
 | sign-off, acq_lane | SIGNOFF PASS | PASS | PASS; PASS with `--release` |
 | sign-off, acq_capture | SIGNOFF PASS | PASS | PASS; PASS with `--release` |
 | sign-off, acq_top | SIGNOFF PASS | OPEN on the drop ('tool:' rows) | PASS; PASS with `--release` |
 | top drop at u_capture's node | 2% | 2.54% VDD, 2.55% VSS | 1.21% VDD (8.50 mV), 0.68% VSS (4.77 mV) |
 | partition drop | 1% | capture 0.35% and 0.38%, lane 0.39% | capture 0.18% and 0.18%, lane 0.37% and 0.29% |
-| setup at SS | met | lane +7.7, capture +2.3, top +23.3 ps; flat +6.9 ps | lane +3.4, capture +23.8, top +37.0 ps; flat +3.4 ps |
-| hold at FF | met | lane +11.7, capture +11.6, top +5.1 ps; flat +11.6 ps | lane +10.1, capture +9.6, top +9.2 ps; flat +10.6 ps |
-| clk path skew, SS and FF | 100 ps | 99.0, 88.4 ps | 103.2, 95.1 ps |
+| setup at SS | met | lane +7.7, capture +2.3, top +23.3 ps; flat +6.9 ps | lane +3.4, capture +23.8, top +29.6 ps; flat +3.4 ps |
+| hold at FF | met | lane +11.7, capture +11.6, top +5.1 ps; flat +11.6 ps | lane +10.1, capture +9.6, top +7.8 ps; flat +10.6 ps |
+| clk path skew, SS and FF | 100 ps | 99.0, 88.4 ps | 96.8, 87.3 ps (first release 1.1 build: 103.2, 95.1 ps) |
 | utilization | capture 52%, lanes 54%, within 3 points | 54.7%, 56.6% | 54.6%, 56.6% |
 | SLVT share | at most 25% | lane 19.9%, capture 19.3%, top 9.5% | lane 19.4%, capture 19.4%, top 8.9% |
-| hold buffers | under 8% | lane 2.14%, capture 4.03%, top 6.66% | lane 2.05%, capture 3.84%, top 7.19% |
-| power | | top 122.5 mW, lane 21.8 mW, capture 32.3 mW | top 122.7 mW, lane 21.7 mW, capture 32.2 mW |
-| cell area | | top 1324.7, lane 5145.7, capture 2629.6 um² | top 1339.0, lane 5145.9, capture 2626.7 um² |
+| hold buffers | under 8% | lane 2.14%, capture 4.03%, top 6.66% | lane 2.05%, capture 3.84%, top 7.26% |
+| power | | top 122.5 mW, lane 21.8 mW, capture 32.3 mW | top 122.6 mW, lane 21.7 mW, capture 32.2 mW |
+| cell area | | top 1324.7, lane 5145.7, capture 2629.6 um² | top 1337.8, lane 5145.9, capture 2626.7 um² |
 
 ## Closed and open
 
@@ -101,29 +106,28 @@ Closed in release 1.1:
   grid's M4 to M5 vias to three cuts a row, whose M4 pad is 0.162 x
   0.024 um (0.312 x 0.096 um before, which broke the rule on 848 edges at
   the top, where the SRAMs have no layout). The top's drc item passes.
+- The clk path skew at SS: 96.8 ps against 100 ps in release 1.1 (103.2 ps
+  in the first release 1.1 build). The top's first ECO session balances
+  the top's clock leaves and gated branches, and capture's pin, on the
+  routed database's extraction by master swaps
+  (`flow/acq_top/clock_balance.tcl`; clocking notes, section Balance on the
+  routed tree). The top's sinks now spread over 16.6 ps at SS (25.2 ps
+  before), and the worst pair runs from the sequencer's cap_pass into
+  capture's SRAM address registers (runs/release_1_1_rebuild.rst).
 - The top's rows of runs/signoff.csv are release 1.1's, from its
-  `--record` run; `make handoff` was run on release 1.1's build.
+  `--record` run; `make handoff` was run on release 1.1's build, at commit
+  c8fb321 with a clean tree.
 
 Open:
 
-- clk path skew at SS: 103.2 ps against 100 ps (release 1.0: 99.0 ps). Its
-  worst pair runs from capture's `u_reader.bc_data` registers (424.6 ps,
-  late) into the top's `u_core_agent.core_reply` registers (346.5 ps,
-  early); the pair in the other direction (the sequencer's cap_pass into
-  capture's SRAM address registers) is at 97.7 ps. The two need 200.9 ps
-  together, so moving capture's pin cannot bring both under 100 ps. The
-  top registers of both pairs sit where the placement estimate that the
-  tree step balances on differs from the routed wires: the reply clock
-  gate's 70 registers come about 10 ps before the top's mean at SS, and
-  the leaf that carries cap_pass, behind three delay cells, about 20 ps
-  after it (runs/release_1_1.rst,
-  section Clock path skew). A flat trial with one delay buffer ahead of
-  the reply gate, edited in the netlist and not built, read 99.4 ps, with
-  the partition reset register into the lanes next at 99.4 ps: with 5%
-  clock derates on about 380 ps of insertion and 30 ps of uncertainty, two
-  registers clocked together already read about 63 ps. The fix belongs in
-  the top's clock-tree step, balanced on routed parasitics, and needs a
-  rebuild of the top from its tree; it has not been made.
+- The clk path skew at SS has 3.2 ps left. The balance works on the
+  finish database's extraction; the ECO's own repair and the rerouting of
+  the swapped cells' nets moved the top's groups again (a flat trial of
+  the same balance on the first build's final database read an 11.9 ps
+  spread and 95.9 ps, the build 16.6 ps and 96.8 ps).
+- Release 1.1 was built on the first release 1.1 build's folder, with the
+  stages whose inputs changed run again. `make signoff` from an empty
+  build folder last ran on commit 1dfcaf4.
 - The lane's setup margin is +3.4 ps, on the rotation-multiply stage
   (`u_correlator.correlation_i[3]` to `g_ramp[0].u_ramp.i_sin_high[22]`),
   whose launch clock came 48 ps after its capture clock in an earlier
@@ -170,7 +174,9 @@ off.
   build, then on the top, and then the project's own checks: four-state
   reset simulation, scan flush through every chain of every level, flat
   timing with the clock report at SS and FF, channel widths, utilization,
-  Vt mix and hold-buffer area. It took 3 h 40 min for release 1.1.
+  Vt mix and hold-buffer area. From an empty build folder it took 3 h
+  40 min (commit 1dfcaf4); on that build's folder, with the three ECOs,
+  the top's finish and every check run again, 2 h 27 min (release 1.1).
   `SIGNOFF_FLAGS=--record` renews each level's rows of runs/signoff.csv
   from the build (commit the file afterwards), and `SIGNOFF_FLAGS=--release`
   applies the release bars; the two cannot be combined in one run.
