@@ -28,7 +28,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - Case dr01_dispersion (positive, negative, 3·64 and off-grid b with
        known shift and delay) in the model's generator and ``+test=dispersion``.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-02
      - With separate X and Y reference halves, a fibre that exchanges X and Y
        leaves no peak, and a 45° rotation costs 6 dB.
@@ -38,7 +38,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - Case dr02_jones (identity, 45°, exchange, random elliptical) in the
        generator and ``+test=jones``.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-03
      - A full result port was checked only at search start, so a result could
        be lost or change under res_valid when res_ready stalls.
@@ -48,7 +48,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - ``+test=backpressure`` (res_ready low for 40,000 cycles over
        back-to-back blocks).
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-04
      - Blocks waiting in the other bank made results about 32,700 cycles
        stale.
@@ -59,7 +59,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - ``+test=workload`` (a different delay per block, FIGURE grid_cycles)
        and ``+test=backpressure``.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-05
      - hyp_* could change right after bc_first, so a repeater stage would make
        the lanes sample the next pass's hypotheses.
@@ -70,7 +70,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        bc_first, active in every bench run. Peaks in first and last passes in
        the dispersion cases.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-06
      - The divider had no usable reset: unknown clk_axi in four-state
        simulation, a stopped or never-released AXI clock, or a phase jump.
@@ -82,7 +82,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        cycle, SLVERR during core reset, access right after release). Icarus
        four-state reset simulation.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-07
      - A table read accepted just before a core reset never completed, and a
        read-back in flight across an AXI reset answered the next read with a
@@ -94,7 +94,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - ``+test=core_reset`` (AR three cycles before rst_n falls) and
        ``+test=axi_reset`` (read of another word right after release).
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-08
      - With test_mode and scan_en held at 1, OpenSTA passes no edge through
        the clock gates, so shift hold at FF is never repaired.
@@ -103,7 +103,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        mode SDCs hold them.
      - signoff timing, hold in shift mode at FF on each routed level
        (lane +10.1 ps, capture +9.6 ps, top +7.8 ps), and scan flush through all 24 top
-       chains and each partition's 4 on the final netlists (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       chains and each partition's 4 on the final netlists (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-09
      - A one-stage rotation multiply takes 730 to 960 ps at SS before wire,
        and a 34-bit C makes the rotation multipliers half the lane.
@@ -112,7 +112,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        bits after the polarization sum, sine and cosine 16 bits.
      - signoff timing on acq_lane at SS, setup +3.4 ps on
        ``u_correlator.correlation_i[3]`` to a ramp unit's rotation
-       register (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       register (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-10
      - Divider clock-to-Q, bypass gate and the clk_axi tree put clk_axi sinks
        70 to 170 ps after the clk sinks they exchange data with.
@@ -121,7 +121,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        the clk sink window. axi_phase comes from a second toggle flip-flop on
        the ordinary tree.
      - Flat timing at SS and FF with the clock report: clk_axi insertion
-       401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-11
      - A partition fed over its M5 pins sees no drop along M5, and the top
        stops at the via-stack landings, so a 1.2% drop over a 2 mW SRAM was
@@ -133,7 +133,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        (0.37% and 0.29%) fed at the landings of the top's grid, whose M8
        pitch is 1.872 um, and on acq_top (1.21% VDD, 0.68% VSS at u_capture's node);
        check-ir-share passes
-       (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-12
      - The plan did not say which skew is judged. report_clock_skew adds
        derates and uncertainty, so an 80 ps spread reads about 125 ps.
@@ -144,8 +144,8 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - Flat timing clock report over flip-flop and SRAM clock pins, the
        divider's enable register listed apart: clk spread 25.2 ps and path
        skew 96.8 ps at SS, 39.0 and 87.3 ps at FF; clk_axi 32.2 and 84.2 ps
-       at SS, 29.0 and 71.3 ps at FF (release 1.1 build of commit 4d52b7b,
-       runs/release_1_1_rebuild.rst). The first release 1.1 build, without
+       at SS, 29.0 and 71.3 ps at FF (release 1.1 build of commit 83db747,
+       runs/release_1_1_clean.rst). The first release 1.1 build, without
        the ECO's clock balance, read 103.2 ps at SS (runs/release_1_1.rst)
    * - DR-13
      - At 0.11 um² a cell, with scan flops 25% larger, lanes would reach 62%
@@ -153,7 +153,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - minor
      - Partitions are sized at 0.13 um² a cell.
      - check-utilization on the routed partitions: capture 54.6%, lane 56.6%
-       (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-14
      - The sequencer claimed a complete bank just as a new block started, and
        capture, still seeing the old claim, wrote the new block into the bank
@@ -167,7 +167,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        new blocks are let into the claimed bank. Claims near block
        boundaries in ``+test=workload`` and ``+test=backpressure``.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).
    * - DR-15
      - A shift SDC that holds test_mode and scan_en at the ports also holds the
        clock gates' test enables, so the gated scan flip-flops have no clock
@@ -177,7 +177,7 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        stopping the gated clocks (see the constraints), so every scan
        flip-flop is clocked in shift mode.
      - signoff constrained, clock/shift item (no unclocked register in
-       shift mode): pass on every level (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       shift mode): pass on every level (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-16
      - A plain 650 ps input delay against the propagated clock leaves 720 ps
        from pin to flop instead of 320 ps, and the result port 120 ps instead
@@ -187,14 +187,14 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        (at_mean_arrival), and the integration notes state the clock latency
        that the chip must give the equalizer and the result consumer.
      - signoff sdc and clocks checks on acq_top, port skew items: pass
-       (sdc 20 of 20, clocks 13 of 13; release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst)
+       (sdc 20 of 20, clocks 13 of 13; release 1.1 build of commit 83db747, runs/release_1_1_clean.rst)
    * - DR-17
      - The running domain saw the other domain's asynchronously asserting
        reset through one flip-flop, which can go metastable and hang the AXI
        state machine.
      - serious
      - Two-stage acq_sync in each direction.
-     - signoff crossings on acq_top: pass, 3 of 3 (release 1.1 build of commit 4d52b7b, runs/release_1_1_rebuild.rst). ``+test=core_reset`` and
+     - signoff crossings on acq_top: pass, 3 of 3 (release 1.1 build of commit 83db747, runs/release_1_1_clean.rst). ``+test=core_reset`` and
        ``+test=axi_reset`` for the behaviour.
    * - DR-18
      - AXI access to the SRAMs had no defined outcome while capture or a
@@ -205,4 +205,4 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
        waits for an accepted access to finish.
      - ``+test=access``.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
-       build of commit 4d52b7b, runs/release_1_1_rebuild.rst).
+       build of commit 83db747, runs/release_1_1_clean.rst).

@@ -12,7 +12,7 @@ notes. These notes give what the chip must do around the block.
 
 The sections Clock latency at the chip's registers, Clocks and Supply
 give the figures of the release 1.1 build
-(commit 4d52b7b, runs/release_1_1_rebuild.rst). Unless a sentence says otherwise,
+(commit 83db747 from an empty build folder, runs/release_1_1_clean.rst). Unless a sentence says otherwise,
 other figures come from the builds of commit b85a37f: the run records
 "acq_top routing, ECO and first full sign-off run", "acq_lane first full
 sign-off run" and "acq_capture second route and first full sign-off run",
@@ -136,7 +136,7 @@ likewise be clocked at the mean arrival of the block's clk_axi registers.
 
 These are the mean arrivals of the top's own clk registers (885) and
 clk_axi registers (269) in the flat run of the release 1.1 build
-(runs/release_1_1_rebuild.rst). The
+(runs/release_1_1_clean.rst). The
 chip adds the latency of its own tree up to the block's clk pin to both
 sides. A chip register that is clocked d ps later than the table gives
 takes d ps from the setup margin of the block's input paths and adds d ps
@@ -301,7 +301,7 @@ because their drops add:
      - 0.37% on VDD, 0.29% on VSS
      - the same, from u_lane0's landings
 
-The figures are from the release 1.1 build (runs/release_1_1_rebuild.rst): the
+The figures are from the release 1.1 build (runs/release_1_1_clean.rst): the
 top's from its sign-off run, the partitions' from their own sign-off runs
 and the top cells' from ``make check-ir-share``, which sums the top cells'
 and each partition's own drop to at most 1.15% a rail. The top's drop is

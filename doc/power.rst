@@ -589,7 +589,7 @@ have equal pads and a pad of each over the SRAM column.
 Sign-off figures of the build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release 1.1 build (commit 4d52b7b, runs/release_1_1_rebuild.rst;
+From the release 1.1 build (commit 83db747 from an empty build folder, runs/release_1_1_clean.rst;
 the first release 1.1 build, of commit 1dfcaf4, read the same figures to
 the last digit), with the build of commits beca852 to 1b4a234
 (runs/straps_build.rst) beside it:

@@ -389,7 +389,7 @@ wires. Area is standard cells and SRAMs, in um².
      -
      -
      - release_1_1_rebuild.rst, section What changed
-   * - release 1.1 build: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 4d52b7b in a clean clone on the first release 1.1 build's folder, in one go (the three ECOs, the top's finish, every sign-off and check ran again), then ``signoff run --release`` at each level
+   * - build of commit 4d52b7b on the reused folder: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 4d52b7b in a clean clone on the first release 1.1 build's folder, in one go (the three ECOs, the top's finish, every sign-off and check ran again), then ``signoff run --release`` at each level
      - all levels
      - routed; SIGNOFF PASS at every level; every project check passes (clk path skew 96.8 ps at SS)
      - +3.4 (flat); lane +3.4, capture +23.8, top +29.6
@@ -399,3 +399,13 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - top cells 1,337.8
      - release_1_1_rebuild.rst
+   * - release 1.1: ``make -j3 signoff SIGNOFF_FLAGS=--record`` of commit 83db747 in a fresh clone on an empty build folder, in one go (3 h 27 min), then ``signoff run --release`` at each level and ``make handoff``
+     - all levels
+     - routed; SIGNOFF PASS at every level, and with ``--release``; every project check passes (clk path skew 96.8 ps at SS)
+     - +3.4 (flat); lane +3.4, capture +23.8, top +29.6
+     - 0
+     - +10.6 (flat); lane +10.1, capture +9.6, top +7.8
+     - 0
+     - pass
+     - top cells 1,337.8
+     - release_1_1_clean.rst

@@ -1,10 +1,11 @@
 First release 1.1 build: ``make signoff`` of commit 1dfcaf4 in one go
 =====================================================================
 
-Release 1.1 is the later build of commit 4d52b7b on this build's folder
-(runs/release_1_1_rebuild.rst), whose ECO balances the top's clock tree on
-its routed wires. This record is the first build, which left the clk path
-skew at SS at 103.2 ps.
+Release 1.1 is the later build of commit 83db747 from an empty build
+folder (runs/release_1_1_clean.rst), with the flow of commit 4d52b7b, whose
+ECO balances the top's clock tree on its routed wires; commit 4d52b7b was
+first built on this build's folder (runs/release_1_1_rebuild.rst). This
+record is the first build, which left the clk path skew at SS at 103.2 ps.
 
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 1dfcaf4 on an empty build folder, from 23:14 UTC on 2026-12-23 to 02:54

@@ -1,5 +1,9 @@
-Release 1.1 build: ``make signoff`` of commit 4d52b7b, with the top's clock balanced on its routed tree
-=======================================================================================================
+Build of commit 4d52b7b on the first release 1.1 build's folder, with the top's clock balanced on its routed tree
+=================================================================================================================
+
+Release 1.1 is the later build of commit 83db747 from an empty build
+folder (runs/release_1_1_clean.rst), which has this build's flow and gave
+the same figures to the last digit.
 
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` ran in the release clone,
 checked out clean at commit 4d52b7b, on the build folder of the first

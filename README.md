@@ -21,18 +21,23 @@ Pictures of each partition are in runs/.
 
 Releases are named here by commit, not by tag.
 
-- Release 1.1 is the build of commit 4d52b7b, whose sign-off figures were
-  recorded in runs/signoff.csv by commit c8fb321
-  (runs/release_1_1_rebuild.rst). One `make -j3 signoff
-  SIGNOFF_FLAGS=--record` in a clone checked out clean at 4d52b7b ran to
-  its end in one go, from 05:45 to 08:12 UTC on 2026-12-24, on the build
-  folder of the first release 1.1 build, so only the stages whose inputs'
-  content had changed ran again (the three ECOs, the top's finish, every
-  sign-off and the project's checks). The sign-off command gave
-  **SIGNOFF PASS at acq_lane, acq_capture and acq_top**, and `signoff run
-  --release` on the same databases gave SIGNOFF PASS at all three levels as
-  well. signoff/pending is empty, and every project check passes, the
-  clock report included (clk path skew 96.8 ps at SS, 87.3 ps at FF).
+- Release 1.1 is the build of commit 83db747 from an empty build folder
+  (runs/release_1_1_clean.rst). One `make -j3 signoff
+  SIGNOFF_FLAGS=--record` in a fresh clone checked out clean at 83db747,
+  on an empty build folder, ran to its end in one go, from 09:26 to 12:53
+  UTC on 2026-12-24: every stage of every level, the sign-off of each and
+  the project's checks. The sign-off command gave **SIGNOFF PASS at
+  acq_lane, acq_capture and acq_top**, and `signoff run --release` on the
+  same databases gave SIGNOFF PASS at all three levels as well.
+  signoff/pending is empty, and every project check passes, the clock
+  report included (clk path skew 96.8 ps at SS, 87.3 ps at FF). Commit
+  83db747 has the flow of commit 4d52b7b; its `--record` run rewrote
+  runs/signoff.csv with the same content, and `make handoff` wrote the
+  hand-off views from this build.
+- The build of commit 4d52b7b on the first release 1.1 build's folder
+  (runs/release_1_1_rebuild.rst), which reran only the stages whose inputs
+  had changed, gave the same figures to the last digit, and the same final
+  netlists and extraction.
 - The first release 1.1 build, of commit 1dfcaf4 from an empty build folder
   (runs/release_1_1.rst), passed sign-off at all three levels too, but its
   clk path skew at SS was 103.2 ps against 100 ps. Commit 4d52b7b balances
@@ -47,36 +52,36 @@ Figures are at SS (0.63 V, 100 C) for setup and FF for hold, from sign-off's
 timing with extracted parasitics unless the row says otherwise. Figures that
 rest on the fakeram SRAMs' typical-only model are estimates. The run record
 under runs/ says how each figure was made. "release 1.1" is the build of
-runs/release_1_1_rebuild.rst (commit 4d52b7b).
+runs/release_1_1_clean.rst (commit 83db747, from an empty build folder).
 
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1_rebuild.rst | 4d52b7b |
-| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps | release_1_1_rebuild.rst | 4d52b7b |
-| hold | met at FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps | release_1_1_rebuild.rst | 4d52b7b |
-| AXI clock | 500 MHz, divided from clk | clk_axi insertion 401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (flat) | release_1_1_rebuild.rst | 4d52b7b |
+| sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1_clean.rst | 83db747 |
+| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps | release_1_1_clean.rst | 83db747 |
+| hold | met at FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps | release_1_1_clean.rst | 83db747 |
+| AXI clock | 500 MHz, divided from clk | clk_axi insertion 401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (flat) | release_1_1_clean.rst | 83db747 |
 | grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | 7dd7bd9 |
 | cells | about 118,000 (requirements' estimate); planned about 185,000 at synthesis and 174,000 placed | 185,037 at synthesis | first_synthesis.rst | 9c71329 |
-| outline | 67,000, 11,400 and 8,400 um² | 64,325, 10,863 and 7,946 um² | release_1_1_rebuild.rst | 4d52b7b |
-| utilization | capture 52%, lanes 54% | 54.6%, 56.6% routed (within 3 points) | release_1_1_rebuild.rst | 4d52b7b |
-| channels | at most 12 um | widest 9.96 um | release_1_1_rebuild.rst | 4d52b7b |
-| SLVT share | at most 25% of cells | lane 19.4%, capture 19.4%, top 8.9% | release_1_1_rebuild.rst | 4d52b7b |
-| hold buffers | under 8% of cell area | lane 2.05%, capture 3.84%, top 7.26% of each level's own cell area | release_1_1_rebuild.rst | 4d52b7b |
-| insertion delay | 595 ps clk, 714 ps clk_axi | clk 427.3 ps and clk_axi 401.9 ps at SS (flat) | release_1_1_rebuild.rst | 4d52b7b |
-| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included) | release_1_1_rebuild.rst | 4d52b7b |
-| IR drop | 1% a partition, 2% top | top 1.21% (VDD, 8.50 mV) and 0.68% (VSS, 4.77 mV) at u_capture in sign-off; capture 0.18% and 0.18%, lane 0.37% and 0.29% in their own runs; check-ir-share passes | release_1_1_rebuild.rst, doc/power.rst | 4d52b7b |
-| power | | top 122.6 mW on the workload, lane 21.7 mW each, capture 32.2 mW; estimates, typical-only SRAM models | release_1_1_rebuild.rst | 4d52b7b |
+| outline | 67,000, 11,400 and 8,400 um² | 64,325, 10,863 and 7,946 um² | release_1_1_clean.rst | 83db747 |
+| utilization | capture 52%, lanes 54% | 54.6%, 56.6% routed (within 3 points) | release_1_1_clean.rst | 83db747 |
+| channels | at most 12 um | widest 9.96 um | release_1_1_clean.rst | 83db747 |
+| SLVT share | at most 25% of cells | lane 19.4%, capture 19.4%, top 8.9% | release_1_1_clean.rst | 83db747 |
+| hold buffers | under 8% of cell area | lane 2.05%, capture 3.84%, top 7.26% of each level's own cell area | release_1_1_clean.rst | 83db747 |
+| insertion delay | 595 ps clk, 714 ps clk_axi | clk 427.3 ps and clk_axi 401.9 ps at SS (flat) | release_1_1_clean.rst | 83db747 |
+| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included) | release_1_1_clean.rst | 83db747 |
+| IR drop | 1% a partition, 2% top | top 1.21% (VDD, 8.50 mV) and 0.68% (VSS, 4.77 mV) at u_capture in sign-off; capture 0.18% and 0.18%, lane 0.37% and 0.29% in their own runs; check-ir-share passes | release_1_1_clean.rst, doc/power.rst | 83db747 |
+| power | | top 122.6 mW on the workload, lane 21.7 mW each, capture 32.2 mW; estimates, typical-only SRAM models | release_1_1_clean.rst | 83db747 |
 | coverage | 90% of lines and branches | 99.7% and 99.3% at the top | bench, in CI | b85a37f |
 | mutants | 85% drawn, 70% control | top 100.0% and 95%, lane 93.3% and 90%, capture 93.3% and 100% | tb/README.rst | b85a37f |
-| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | release_1_1_rebuild.rst | 4d52b7b |
-| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, release_1_1_rebuild.rst | 4d52b7b |
+| scan | every chain shifts | 24 chains at the top (4 of its own, 4 through capture, 4 through each lane) and 4 in each partition, all flushed on the final netlists | release_1_1_clean.rst | 83db747 |
+| four-state reset | no control output unknown after reset | pass on the RTL in Icarus | checks/reset_x.sh, release_1_1_clean.rst | 83db747 |
 
 The testbench passes all twelve runs on the RTL and, in each level's gate-level
 runs, on the synthesized and the final netlists.
 
 ## Release 1.1 against release 1.0
 
-| figure | limit | release 1.0 (build of 1bd3eef) | release 1.1 (build of 4d52b7b) |
+| figure | limit | release 1.0 (build of 1bd3eef) | release 1.1 (build of 83db747) |
 |---|---|---|---|
 | sign-off, acq_lane | SIGNOFF PASS | PASS | PASS; PASS with `--release` |
 | sign-off, acq_capture | SIGNOFF PASS | PASS | PASS; PASS with `--release` |
@@ -113,10 +118,12 @@ Closed in release 1.1:
   (`flow/acq_top/clock_balance.tcl`; clocking notes, section Balance on the
   routed tree). The top's sinks now spread over 16.6 ps at SS (25.2 ps
   before), and the worst pair runs from the sequencer's cap_pass into
-  capture's SRAM address registers (runs/release_1_1_rebuild.rst).
-- The top's rows of runs/signoff.csv are release 1.1's, from its
-  `--record` run; `make handoff` was run on release 1.1's build, at commit
-  c8fb321 with a clean tree.
+  capture's SRAM address registers (runs/release_1_1_clean.rst).
+- runs/signoff.csv holds release 1.1's rows, from its `--record` run, and
+  `make handoff` was run on release 1.1's build, at commit 83db747 with a
+  clean tree.
+- `make signoff` from an empty build folder ran on the release commit
+  (83db747) in one go, in 3 h 27 min.
 
 Open:
 
@@ -125,9 +132,6 @@ Open:
   the swapped cells' nets moved the top's groups again (a flat trial of
   the same balance on the first build's final database read an 11.9 ps
   spread and 95.9 ps, the build 16.6 ps and 96.8 ps).
-- Release 1.1 was built on the first release 1.1 build's folder, with the
-  stages whose inputs changed run again. `make signoff` from an empty
-  build folder last ran on commit 1dfcaf4.
 - The lane's setup margin is +3.4 ps, on the rotation-multiply stage
   (`u_correlator.correlation_i[3]` to `g_ramp[0].u_ramp.i_sin_high[22]`),
   whose launch clock came 48 ps after its capture clock in an earlier
