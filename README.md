@@ -133,9 +133,14 @@ Open:
   the same balance on the first build's final database read an 11.9 ps
   spread and 95.9 ps, the build 16.6 ps and 96.8 ps).
 - The lane's setup margin is +3.4 ps, on the rotation-multiply stage
-  (`u_correlator.correlation_i[3]` to `g_ramp[0].u_ramp.i_sin_high[22]`),
-  whose launch clock came 48 ps after its capture clock in an earlier
-  build; that offset was not read again in this one.
+  (`u_correlator.correlation_i[3]` to `g_ramp[0].u_ramp.i_sin_high[22]`).
+  In release 1.1's sign-off setup report at SS (func mode), the launch
+  flop's clock arrives at 276.3 ps through `clkbuf_leaf_58_datapath_clk`
+  and the capture flop's at 228.5 ps through `clkbuf_leaf_68_datapath_clk`:
+  the launch is 47.8 ps late, of which reconvergence pessimism removal
+  gives back 24.4 ps. The two leaves hang on different branches of the
+  lane's gated tree (`clkbuf_3_6__f` and `clkbuf_3_5__f`). The lane's tree
+  has no skew target for this pair; none was tried in this release.
 - CI's early constraint check still reads capture at global placement and
   the top at floorplan, rather than their synthesized netlists, because the
   shift constraints name the scan flip-flops' SE pins, which exist only
