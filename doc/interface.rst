@@ -240,11 +240,12 @@ contents through either reset.
    * - 0x014
      - IRQ_ENABLE
      - RW
-     - [0] RESULT, [1] DROP
+     - [0] RESULT, [1] DROP, [2] FOUND
    * - 0x018
      - IRQ_STATUS
      - RW1C
-     - [0] RESULT: a result was handed off. [1] DROP: a block was dropped
+     - [0] RESULT: a result was handed off. [1] DROP: a block was dropped.
+       [2] FOUND: a found result was handed off
    * - 0x01C
      - BLOCK_COUNT
      - RO
@@ -257,6 +258,10 @@ contents through either reset.
      - RESULT_COUNT
      - RO
      - [15:0] results handed off, wraps
+   * - 0x028
+     - FOUND_COUNT
+     - RO
+     - [15:0] found results handed off, wraps
    * - 0x030
      - DISP_BASE
      - RW
@@ -269,6 +274,11 @@ contents through either reset.
      - SHIFT_BASE
      - RW
      - [7:0] m of shift index 0
+   * - 0x03C
+     - THRESHOLD
+     - RW
+     - [21:0] smallest magnitude M of a found result, sampled at search
+       start. 0 turns detection off
    * - 0x040
      - TBL_ADDR
      - RW
@@ -328,6 +338,12 @@ Requests that meet
    * - IRQ_STATUS
      - software clears a bit in the cycle the core sets it
      - the bit stays set
+   * - IRQ_STATUS
+     - software clears FOUND in the cycle a found result's hand-off sets it
+     - FOUND stays set
+   * - THRESHOLD
+     - written in the cycle a search samples it
+     - the search uses the old value, and the write affects the next search
    * - table SRAM
      - table access while a search runs
      - SLVERR, table unchanged
@@ -350,6 +366,18 @@ Requests that meet
      - START while a search runs
      - START stays pending and the next search starts after the current one
        hands off
+
+Release 1.1
+-----------
+
+Release 1.1 has no detection. It lacks ``THRESHOLD``, ``FOUND_COUNT`` and
+bit 2 (FOUND) of ``IRQ_ENABLE`` and ``IRQ_STATUS``. Offsets 0x028 and 0x03C
+are unmapped there and read 0, and bit 2 of both interrupt registers reads
+0. ``THRESHOLD`` resets to 0, which turns detection off, so software that
+never writes it sees release 1.1's behaviour in release 1.2 as well:
+FOUND never sets, ``FOUND_COUNT`` reads 0 and ``IRQ_STATUS`` reads 0x1 after
+a hand-off. The one difference is that ``IRQ_ENABLE.FOUND`` keeps a 1
+written to it.
 
 Partition ports
 ---------------

@@ -239,9 +239,11 @@ Search
 A search starts when all of these hold: ``CONTROL.RUN`` is set or a START
 command is pending, no search runs, the result port is empty and unreserved,
 and no table or product access is being served. The sequencer then reserves
-the result port, samples ``SHIFT_BASE``, ``DISP_BASE`` and ``DISP_STEP``, and
-asks capture for a block. The search starts at the grant. A START command that
-finds a search running stays pending until that search ends.
+the result port, samples ``SHIFT_BASE``, ``DISP_BASE``, ``DISP_STEP`` and
+``THRESHOLD``, and asks capture for a block. The search starts at the grant.
+A write to any of these registers during a search affects the next search
+only. A START command that finds a search running stays pending until that
+search ends.
 
 The search runs 768/(4·R) passes, 256 cycles apart. Pass p covers dispersion
 group h = p div 4 and shift group g = p mod 4. Lane l takes shift index
@@ -314,6 +316,21 @@ lost under ``res_ready`` back-pressure. ``res_data`` stays stable while
 ``res_ready`` are both high, which is the hand-off. A search therefore starts
 at the later of its block's last accepted beat and the previous hand-off.
 
+Detection
+^^^^^^^^^
+
+Software sets ``THRESHOLD`` so that only a credible peak is reported as
+found. A result is found when the threshold sampled at its search start is
+not 0 and the winner's magnitude M is at least that value. ``THRESHOLD`` = 0
+turns detection off, and no result is found.
+
+- The result port registers the decision when it is loaded and keeps it
+  until the next load, as it keeps ``res_data``. The hand-off reaches the
+  counters and the interrupt flags through a register, one cycle after it
+  happens, so a decision cleared at the hand-off would never be counted.
+- ``FOUND_COUNT`` counts the hand-offs of found results.
+- ``res_data`` does not carry the decision.
+
 Tables and stored products
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -325,6 +342,11 @@ the macro gets the whole next cycle, and its output is registered before any
 logic. Nothing stalls an SRAM read. The AXI read channel can stall, so the
 word in flight lands in a one-entry stash in the AXI slave and waits there for
 ``s_axi_rready``.
+
+A lane enables its table SRAM only to write a table word, to read a word back,
+or to read Ref[(k + m) mod 256] for a broadcast bin. Its chip enable is low in
+every other cycle, reset included, because the macro draws read power in each
+enabled cycle.
 
 - A table access (write or read-back) while a search runs gets SLVERR at once
   and changes nothing. A search runs from its start until the result port is
@@ -341,9 +363,11 @@ word in flight lands in a one-entry stash in the AXI slave and waits there for
 Interrupt
 ^^^^^^^^^
 
-``IRQ_STATUS.RESULT`` is set at each hand-off and ``IRQ_STATUS.DROP`` at each
-dropped block. ``irq`` is high while any status bit is set with its enable bit
-in ``IRQ_ENABLE``. Software clears a bit by writing 1 to it.
+``IRQ_STATUS.RESULT`` is set at each hand-off, ``IRQ_STATUS.FOUND`` at the
+hand-off of a found result and ``IRQ_STATUS.DROP`` at each dropped block. A
+found result therefore sets both RESULT and FOUND. ``irq`` is high while any
+status bit is set with its enable bit in ``IRQ_ENABLE``. Software clears a
+bit by writing 1 to it.
 
 Clocks, resets and modes
 ------------------------
@@ -423,9 +447,9 @@ has seen the request low.
 
 AXI reset alone clears the AXI slave and the register file, so ``CONTROL``
 reads 0 afterwards and ``s_axi_*ready`` are low during the reset. A running
-search continues on the configuration that the core sampled at its start, and
-its result still leaves on ``res_*``. A read-back in flight is voided, and the
-core drops its word. The AXI reset synchronizer feeds one clk_axi register, which resets the AXI
+search continues on the configuration that the core sampled at its start,
+threshold included, and its result still leaves on ``res_*``. A read-back
+in flight is voided, and the core drops its word. The AXI reset synchronizer feeds one clk_axi register, which resets the AXI
 logic, so the slave's ready signals rise at the third clk_axi rising edge after
 ``axi_rst_n`` rises. An access presented during the reset completes its
 handshake at the first edge with ready high and is served normally.
