@@ -38,11 +38,22 @@ tree_built = $(if $(filter gp placed,$(1)),0,1)
 .PHONY: all ci-place check-floorplan clean FORCE
 all: $(addprefix abstract-,$(LEVELS))
 
+# HAND-OFF
+# The hand-off is release 1.2's: the partitions' final databases and the
+# ECO'd top's, read as one build through a folder of links. HANDOFF_BUILD=build
+# gives release 1.1's.
+HANDOFF_BUILD ?= build/release_1_2
+ifeq ($(HANDOFF_BUILD),build/release_1_2)
+$(shell mkdir -p build/release_1_2 && for level in acq_lane acq_capture; do \
+  ln -sfn ../$$level build/release_1_2/$$level; done && ln -sfn ../acq_top_eco build/release_1_2/acq_top)
+endif
+
 -include flow/acq_top/top.mk
 -include flow/common/eco.mk
 -include flow/common/handoff.mk
 include checks/checks.mk
 include checks/scan.mk
+-include flow/functional_eco/functional_eco.mk
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes: its files, and the
@@ -231,17 +242,34 @@ SIGNOFF_FLAGS ?=
 signoff_level = setsid -w signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/logs/signoff_$(1).log 2>&1; \
   tail -n 3 build/logs/signoff_$(1).log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/logs/signoff_$(1).log
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-release-1.1 $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-% abstract-%
 	mkdir -p build/logs
 	rm -f build/logs/signoff_$*.status
 	if $(call signoff_level,$*); then echo pass; else echo fail; fi > build/logs/signoff_$*.status
 
-signoff: $(addprefix signoff-,$(LEVELS)) final-acq_top
+# release-1.1-run never fails, so that make -j goes on to the ECO beside
+# it; its verdict is build/logs/release_1_1.status.
+.PHONY: release-1.1-run
+release-1.1-run: $(addprefix signoff-,$(LEVELS)) final-acq_top
 	failed=0; \
 	for level in $(LEVELS); do \
 	  grep -qx pass build/logs/signoff_$$level.status || { echo "$$level: sign-off failed"; failed=1; }; \
 	done; \
 	if $(call signoff_level,acq_top); then :; else failed=1; fi; \
 	$(MAKE) --no-print-directory -k project-checks $(SCAN_CHECKS) $(FLAT_CHECKS) || failed=1; \
+	if [ $$failed -eq 0 ]; then echo pass; else echo fail; fi > build/logs/release_1_1.status
+
+signoff-release-1.1: release-1.1-run
+	grep -qx pass build/logs/release_1_1.status
+
+# Release 1.2 is release 1.1 with the functional ECO of
+# flow/functional_eco/functional_eco.mk. Release 1.1 is built and judged
+# as by its own target, and the ECO is built beside its top's sign-off;
+# then come the ECO's sign-off and the project's checks on the ECO'd top.
+signoff: release-1.1-run $(ECO_HOME)/final.odb
+	failed=0; \
+	grep -qx pass build/logs/release_1_1.status || { echo "release 1.1: sign-off failed"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-acq_top_eco || failed=1; \
+	$(MAKE) --no-print-directory -k eco-checks || failed=1; \
 	exit $$failed

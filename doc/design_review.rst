@@ -206,3 +206,74 @@ named by its plusargs (``+test=NAME``) in the acq_top testbench.
      - ``+test=access``.
        Bench check of the top's sign-off: pass, 15 of 15 items (release 1.1
        build of commit 83db747, runs/release_1_1_clean.rst).
+
+Review of the late change
+-------------------------
+
+Release 1.2 adds a detection threshold to the top as a functional ECO on
+release 1.1's routed top. The change plan was read against the
+requirements, the release 1.1 specification, interface and RTL, with limits,
+errors and mode changes worked through it. Resets of either domain alone, a
+THRESHOLD write racing a search start, an RW1C clear meeting a set and the
+first access after each reset showed no fault, since the new fields follow
+the rules of SHIFT_BASE and IRQ_STATUS.RESULT. The four findings below
+changed the plan. Runs of the release 1.2 bench are named by their plusargs
+in the patched acq_top testbench (eco/tb.patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-E1
+     - With THRESHOLD = 0 every result would be found, so RESULT and FOUND
+       set on the same edge. Release 1.1 software expects IRQ_STATUS = 0x1
+       and reads 0x5, and irq stays high once all enables are set and only
+       the known bits are cleared.
+     - serious
+     - A result is found only when the sampled threshold is not 0 and the
+       magnitude is at least that value. THRESHOLD = 0 turns detection off.
+     - Every release 1.2 run checks that FOUND_COUNT and IRQ_STATUS.FOUND
+       read 0 until THRESHOLD is written, and ``+test=threshold`` checks
+       IRQ_STATUS = 0x1 and FOUND_COUNT = 0 after hand-offs with
+       THRESHOLD = 0. The release 1.1 bench, unchanged, passes its twelve
+       runs on the patched RTL.
+   * - DR-E2
+     - The hand-off reaches the counters and event flags one cycle late,
+       through a register. A found flag cleared at the hand-off is already 0
+       when the registered hand-off arrives, so FOUND and FOUND_COUNT never
+       move.
+     - serious
+     - The found flag is kept, like res_data, until the next load.
+     - ``+test=threshold``: thresholds one below, equal to and one above the
+       workload winner's magnitude, with res_ready high at the load and held
+       low for 3,000 cycles. FOUND sets once and FOUND_COUNT counts once per
+       found hand-off.
+   * - DR-E3
+     - clk path skew had 3.2 ps left at SS, and a BUFx12f leaf slows by
+       about 0.6 ps per fF, so five new sinks on the leaf that clocks the
+       worst pair's launch register use it all. Locking every cell also
+       forbids the master swaps that brought release 1.1 within the limit.
+     - serious
+     - New registers get leaf buffers of their own, each a copy of the
+       nearest frozen leaf on the same clock or clock gate, with delay cells
+       ahead of it where it comes early. The routed-tree balance may swap
+       masters of existing clock cells, each named as a frozen exception.
+       The clock report runs at SS and FF inside the ECO, before sign-off.
+     - The flat clock report at SS and FF on the ECO'd top and the frozen
+       check of the ECO's sign-off (runs/release_1_2_eco.rst).
+   * - DR-E4
+     - Joining the nearest leaf could put THRESHOLD on the parameter clock
+       gate's net beside DISP_BASE, whose enable does not cover THRESHOLD,
+       so a write to THRESHOLD alone would be lost. Equivalence would show
+       it only after routing.
+     - minor
+     - THRESHOLD is clocked by clk_axi itself, and new registers join only
+       the clock or clock gate that the patched netlist names.
+     - ``+test=threshold``: a write to THRESHOLD alone between writes to
+       the other search parameters, read back. The equivalence check of the
+       ECO's sign-off against the resynthesized patched RTL.

@@ -1,0 +1,214 @@
+# RELEASE 1.2: DETECTION THRESHOLD
+# A functional ECO on release 1.1's routed top. The frozen sources stay as
+# they are; eco/ holds the change as patches, which are applied to a copy
+# under build/eco/tree. The copy's RTL is synthesized on its own, and the
+# cones that changed are copied into release 1.1's final database.
+ECO_HOME := build/acq_top_eco
+ECO_TREE := build/eco/tree
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+eco_results = $(ECO_HOME)/results/asap7/acq_top/$(1)
+eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/acq_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_HOME) \
+  NUM_CORES=$(call level_cores,acq_top) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-final clean-eco
+eco-tree: $(ECO_TREE)/done
+eco-synth: $(ECO_HOME)/synth.v
+eco-patch: $(ECO_HOME)/patch.txt
+eco-route: $(ECO_HOME)/routed.odb
+eco-final: $(ECO_HOME)/final.odb
+
+# PATCHED COPY
+$(ECO_TREE)/done: $(ECO_HOME)/stamps/tree.sha
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -a rtl tb model $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_HOME)/stamps/tree.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_PATCHES) rtl/*.sv tb/*.sv tb/models/*.sv model/*.py | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The top's own synthesis settings, on the copy's files.
+eco_rtl = $(ECO_TREE)/rtl/acq_pkg.sv $(filter-out %/acq_pkg.sv $(addprefix $(ECO_TREE)/,$(PARTITION_RTL_FILES)),\
+  $(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+PARTITION_RTL_FILES = $(wildcard rtl/acq_lane*.sv rtl/acq_capture*.sv rtl/acq_sram_*.sv) \
+  rtl/acq_ramp_unit.sv rtl/acq_sine_table.sv
+
+$(ECO_HOME)/synth.v: $(ECO_HOME)/synth.done ;
+$(ECO_HOME)/synth.done: $(ECO_TREE)/done $(ECO_HOME)/stamps/synth.sha
+	$(eco_orfs) 'VERILOG_FILES=$(eco_rtl)' do-yosys-canonicalize do-yosys do-1_synth
+	cmp -s $(call eco_results,base)/1_2_yosys.v $(ECO_HOME)/synth.v || \
+	  cp $(call eco_results,base)/1_2_yosys.v $(ECO_HOME)/synth.v
+	touch $@
+
+$(ECO_HOME)/stamps/synth.sha: FORCE $(PARTITION_VIEWS)
+	@flow/common/stamp.sh $@ flow/acq_top/config.mk "$(top_sections.synth)" \
+	  $(ECO_HOME)/stamps/tree.sha constraints/acq_top.flow.sdc constraints/acq_top.ports.tcl $(PARTITION_VIEWS)
+
+# START DATABASE
+# The ECO starts only from release 1.1's own top: its final netlist must
+# have the MD5 sum that eco/release_1_1.md5 records.
+$(ECO_HOME)/start.dump: build/acq_top/final.odb eco/release_1_1.md5
+	mkdir -p $(ECO_HOME)
+	md5sum -c eco/release_1_1.md5
+	DUMP_ODB=$< DUMP_FILE=$@.new openroad -exit -no_init -threads 1 flow/functional_eco/dump_db.tcl \
+	  > $(ECO_HOME)/dump.log 2>&1
+	mv $@.new $@
+
+# CONE PATCH
+ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_*.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  build/acq_lane/abstract/acq_lane.lef build/acq_capture/abstract/acq_capture.lef
+
+$(ECO_HOME)/patch.txt: $(ECO_HOME)/synth.v build/acq_top/synth.v $(ECO_HOME)/start.dump \
+  flow/functional_eco/cone_patch.py
+	python3 flow/functional_eco/cone_patch.py --old build/acq_top/synth.v --new $(ECO_HOME)/synth.v \
+	  --database $(ECO_HOME)/start.dump --lef $(ECO_LEFS) --out $@.new --report $(ECO_HOME)/patch.rpt
+	mv $@.new $@
+
+# EDITS, PLACEMENT, CHAINS, CLOCK LEAVES AND ROUTING
+# The result is the patch variant's 6_1_fill, which the final report
+# extracts for the repair sessions.
+$(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/functional_eco/apply.tcl
+	mkdir -p $(call eco_results,patch)
+	cp build/acq_top/results/asap7/acq_top/eco/6_1_fill.sdc $(call eco_results,patch)/6_1_fill.sdc
+	$(eco_orfs) FLOW_VARIANT=patch run RUN_SCRIPT=flow/functional_eco/apply.tcl RUN_LOG_NAME_STEM=6_eco_apply \
+	  ECO_START_ODB=build/acq_top/final.odb ECO_PATCH=$(ECO_HOME)/patch.txt
+	$(eco_orfs) FLOW_VARIANT=patch do-6_report
+	cp $(call eco_results,patch)/6_final.odb $@
+
+# REPAIR
+# The top's own ECO sessions (flow/common/eco.tcl), slow, fast, then slow
+# again, on the patched database. Only the new cells may be sized, since
+# every start cell carries dont_touch, and new hold and slew buffers are
+# new cells. The first session balances the clock leaves, new ones
+# included, on the routed extraction.
+ECO_SESSIONS.functional := slow fast slow
+$(ECO_HOME)/eco.odb: $(ECO_HOME)/routed.odb flow/common/eco.tcl flow/functional_eco/balance.tcl \
+  flow/acq_top/clock_balance.tcl
+	input=$<; spef=$(call eco_results,patch)/6_final.spef; session=0; \
+	for corners in $(ECO_SESSIONS.functional); do \
+	  session=$$((session + 1)); \
+	  if [ $$session -gt 1 ]; then \
+	    $(eco_orfs) FLOW_VARIANT=eco do-6_report || exit 1; \
+	    spef=$(call eco_results,eco)/6_final.spef; \
+	  fi; \
+	  $(eco_orfs) FLOW_VARIANT=eco CORNERS=$$corners \
+	    run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$${session}_$$corners \
+	    ECO_ODB=$$input ECO_SPEF=$$spef ECO_SDC=constraints/acq_top.flow.sdc \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN.acq_top) \
+	    ECO_REPAIR_DESIGN=1 ECO_RELEASE_PINS= \
+	    "ECO_CLOCK_BALANCE=$$([ $$session -eq 1 ] && echo flow/functional_eco/balance.tcl)" \
+	    ECO_SETUP_SEQUENCE=sizeup || exit 1; \
+	  input=$(call eco_results,eco)/6_1_fill.odb; \
+	done
+	$(eco_orfs) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(call eco_results,eco)/6_final.odb $@
+
+$(ECO_HOME)/final.odb: $(ECO_HOME)/eco.odb
+	for ext in spef gds v; do \
+	  cp $(call eco_results,eco)/6_final.$$ext $(ECO_HOME)/final.$$ext; \
+	done
+	cp $(call eco_results,eco)/6_final.odb $@
+
+$(ECO_HOME)/final.gds $(ECO_HOME)/final.spef $(ECO_HOME)/final.v: $(ECO_HOME)/final.odb
+	test -s $@
+
+clean-eco:
+	rm -rf $(ECO_HOME) build/eco
+
+# CLOCK REPORT AND FLAT TIMING
+# The project's flat session on the ECO'd top and the partitions' final
+# netlists, one corner per session. It writes the clock report, whose
+# skew limit the ECO must meet before its sign-off runs.
+ECO_FLAT_CHECKS := check-eco-flat-timing-slow check-eco-flat-timing-fast
+.PHONY: $(ECO_FLAT_CHECKS)
+$(ECO_FLAT_CHECKS): check-eco-flat-timing-%: $(ECO_HOME)/final.odb
+	FLAT_NETLIST_acq_top=$(ECO_HOME)/final.v FLAT_SPEF_acq_top=$(ECO_HOME)/final.spef \
+	  FLAT_WORK=build/checks/eco/flat_timing checks/flat_timing.sh $*
+
+# PROJECT CHECKS
+eco_reset_x_files = $(ECO_TREE)/rtl/acq_pkg.sv $(filter-out %/acq_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+
+.PHONY: eco-checks check-eco-reset-x check-eco-scan-flush check-eco-vt-mix check-eco-hold-buffers \
+  check-eco-channels check-eco-grid-drc check-eco-ir-share
+eco-checks: check-eco-reset-x check-eco-scan-flush check-eco-vt-mix check-eco-hold-buffers \
+  check-eco-channels check-eco-grid-drc check-eco-ir-share $(ECO_FLAT_CHECKS)
+
+check-eco-reset-x: $(ECO_TREE)/done
+	RESET_X_FILES='$(eco_reset_x_files)' RESET_X_WORK=build/checks/eco/reset_x checks/reset_x.sh
+
+check-eco-scan-flush: $(ECO_HOME)/final.odb
+	SCAN_ODB=$(ECO_HOME)/final.odb SCAN_WORK=build/checks/eco/scan_flush \
+	  checks/scan_flush.sh acq_top $(scan_partitions.acq_top)
+
+check-eco-vt-mix: $(ECO_HOME)/final.odb
+	CHECK_ODB=$(ECO_HOME)/final.odb checks/odb_check.sh vt_mix
+
+check-eco-hold-buffers: $(ECO_HOME)/final.odb
+	CHECK_ODB=$(ECO_HOME)/final.odb checks/odb_check.sh hold_buffers
+
+check-eco-channels: $(ECO_HOME)/final.odb
+	CHANNEL_LIMIT=12 CHECK_ODB=$(ECO_HOME)/final.odb checks/odb_check.sh channels
+
+check-eco-grid-drc: $(ECO_HOME)/final.odb
+	GRID_ODB=$(ECO_HOME)/final.odb checks/grid_drc.sh
+
+# The drop shares read the ECO's own sign-off run at the top, beside the
+# partitions' runs.
+check-eco-ir-share:
+	rm -rf build/checks/eco/runs
+	mkdir -p build/checks/eco/runs
+	ln -s ../../../signoff/acq_top_eco build/checks/eco/runs/acq_top
+	ln -s ../../../signoff/acq_lane build/checks/eco/runs/acq_lane
+	ln -s ../../../signoff/acq_capture build/checks/eco/runs/acq_capture
+	IR_RUNS=build/checks/eco/runs checks/ir_share.py
+
+# SIGN-OFF
+# Its own configuration, after the partitions' runs, which its levels
+# check reads. The clock report runs first, inside the ECO.
+.PHONY: signoff-acq_top_eco
+signoff-acq_top_eco: $(ECO_HOME)/final.odb $(ECO_TREE)/done
+	mkdir -p build/logs
+	rm -f build/logs/signoff_acq_top_eco.status
+	if $(MAKE) --no-print-directory -k $(ECO_FLAT_CHECKS) check-eco-frozen-table && \
+	    $(call signoff_level,acq_top_eco); then \
+	  echo pass; else echo fail; fi > build/logs/signoff_acq_top_eco.status
+	grep -qx pass build/logs/signoff_acq_top_eco.status
+
+# CI
+# The patched bench on the patched RTL, with the release 1.2 design
+# description.
+eco_ci_checks := lock,design,bench
+.PHONY: ci-signoff-eco
+ci-signoff-eco: $(ECO_TREE)/done
+	mkdir -p build
+	$(call signoff_run,signoff/acq_top_eco.toml,build/so_ci_eco,--only $(eco_ci_checks))
+
+.PHONY: eco-model-test
+eco-model-test: $(ECO_TREE)/done
+	python3 $(ECO_TREE)/model/test_model.py
+
+# FROZEN EXCEPTIONS
+# The configuration includes the committed table; the build writes it
+# afresh from its own databases and fails if the two differ.
+$(ECO_HOME)/final.dump: $(ECO_HOME)/final.odb
+	DUMP_ODB=$< DUMP_FILE=$@.new openroad -exit -no_init -threads 1 flow/functional_eco/dump_db.tcl \
+	  > $(ECO_HOME)/final_dump.log 2>&1
+	mv $@.new $@
+
+$(ECO_HOME)/frozen.toml: $(ECO_HOME)/final.dump $(ECO_HOME)/start.dump flow/functional_eco/frozen_exceptions.py
+	python3 flow/functional_eco/frozen_exceptions.py --start $(ECO_HOME)/start.dump --final $(ECO_HOME)/final.dump \
+	  --swept $(call eco_results,patch)/functional_eco_removed.txt --out $@.new
+	mv $@.new $@
+
+.PHONY: check-eco-frozen-table
+check-eco-frozen-table: $(ECO_HOME)/frozen.toml
+	cmp $< signoff/acq_top_eco.frozen.toml || \
+	  { echo "signoff/acq_top_eco.frozen.toml differs from this build's $<"; exit 1; }
