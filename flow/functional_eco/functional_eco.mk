@@ -22,7 +22,7 @@ eco-final: $(ECO_HOME)/final.odb
 $(ECO_TREE)/done: $(ECO_HOME)/stamps/tree.sha
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
-	cp -a rtl tb model $(ECO_TREE)/
+	cp -a rtl tb model tests $(ECO_TREE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
 	done
@@ -30,7 +30,7 @@ $(ECO_TREE)/done: $(ECO_HOME)/stamps/tree.sha
 
 $(ECO_HOME)/stamps/tree.sha: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_PATCHES) rtl/*.sv tb/*.sv tb/models/*.sv model/*.py | sha256sum > $@.new
+	@sha256sum $(ECO_PATCHES) rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/* | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # SYNTHESIS OF THE PATCHED RTL
