@@ -130,7 +130,11 @@ proc loads {net} {
   }
   return $count
 }
+# Swept gates are only cut loose here: destroying cells or nets inside the
+# incremental global route stopped it with a segmentation fault. They go
+# once it has ended.
 set swept {}
+set swept_insts {}
 set swept_nets {}
 set queue [dict keys $unloaded_nets]
 while {[llength $queue]} {
@@ -160,14 +164,13 @@ while {[llength $queue]} {
     }
   }
   lappend swept [$inst getName]
-  odb::dbInst_destroy $inst
-  foreach output_net [list $net] {
-    if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
-      dict unset touched_nets $output_net
-      dict set swept_nets $output_net 1
-      odb::dbNet_destroy $output_net
+  lappend swept_insts $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
     }
   }
+  dict set swept_nets $net 1
 }
 puts "functional eco: [llength $swept] dead gates swept"
 
@@ -496,6 +499,14 @@ foreach net [dict keys $touched_nets] {
 }
 puts "functional eco: [dict size $touched_nets] nets to route, $stripped of them stripped"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_functional_eco.rpt
+foreach inst $swept_insts {
+  odb::dbInst_destroy $inst
+}
+foreach net [dict keys $swept_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/functional_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {

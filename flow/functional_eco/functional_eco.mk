@@ -66,10 +66,14 @@ ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_*.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   build/acq_lane/abstract/acq_lane.lef build/acq_capture/abstract/acq_capture.lef
 
+# The slow Liberty of each threshold voltage gives the cells' functions.
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
+
 $(ECO_HOME)/patch.txt: $(ECO_HOME)/synth.v build/acq_top/synth.v $(ECO_HOME)/start.dump \
   flow/functional_eco/cone_patch.py
 	python3 flow/functional_eco/cone_patch.py --old build/acq_top/synth.v --new $(ECO_HOME)/synth.v \
-	  --database $(ECO_HOME)/start.dump --lef $(ECO_LEFS) --out $@.new --report $(ECO_HOME)/patch.rpt
+	  --database $(ECO_HOME)/start.dump --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	  --out $@.new --report $(ECO_HOME)/patch.rpt
 	mv $@.new $@
 
 # EDITS, PLACEMENT, CHAINS, CLOCK LEAVES AND ROUTING
