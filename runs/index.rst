@@ -409,3 +409,13 @@ wires. Area is standard cells and SRAMs, in um².
      - pass
      - top cells 1,337.8
      - release_1_1_clean.rst
+   * - release 1.2, first run of the functional ECO (``make eco-final``) on a rebuild of release 1.1 from an empty folder (``make -j3 signoff`` of the release 1.1 flow; both partitions and the top gave SIGNOFF PASS with release 1.1's figures)
+     - acq_top (ECO)
+     - patched top routed clean (0 violations); not repaired: the first repair session stopped on dont_touch marks (fixed), and the new clock leaves came up to 58 ps late
+     - -1,635.6 (finish report of the unrepaired patched top)
+     -
+     - -184.2 (start of the first repair session)
+     -
+     - 0
+     - 64 registers and 487 gates added, 189 swept
+     - release_1_2_eco.rst

@@ -551,10 +551,11 @@ global_connect
 
 # FROZEN CELLS
 # Repair after this step may size and buffer only the new logic: every
-# start cell is marked dont_touch, and the clock balance clears the mark on
+# start cell but the fillers, which each repair session takes out and puts
+# back, is marked dont_touch, and the clock balance clears the mark on
 # the clock cells that it may swap.
 foreach inst [$block getInsts] {
-  if {[dict exists $start_names [$inst getName]]} {
+  if {[dict exists $start_names [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     $inst setDoNotTouch 1
   }
 }

@@ -1,12 +1,13 @@
 # The functional ECO marks every start cell dont_touch, which also stops a
-# master swap. The clock cells that the balance may swap are freed first:
-# these swaps are the frozen placement's named exceptions.
+# master swap. The clock tree's buffers, which the balance may swap, are
+# freed first: these swaps are the frozen placement's named exceptions.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_leaf_* $name] || [string match *_branch_* $name]
-      || [string match balance_*_delay* $name]} {
-    $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"
+        && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+    }
   }
 }
 source flow/acq_top/clock_balance.tcl

@@ -21,6 +21,19 @@ Pictures of each partition are in runs/.
 
 Releases are named here by commit, not by tag.
 
+- Release 1.2 adds a detection threshold (THRESHOLD, FOUND_COUNT and
+  IRQ_STATUS.FOUND; specification, section Detection) to release 1.1's
+  routed top as a functional ECO, with the partitions untouched. **It is
+  not signed off yet.** The RTL, model and testbench changes are patches
+  in eco/; `make eco-final` applies them to a copy, synthesizes the copy,
+  copies the changed cones into release 1.1's final top database and
+  routes and repairs the result (flow/functional_eco/). Its first run, on
+  a rebuild of release 1.1 from an empty folder, is recorded in
+  runs/release_1_2_eco.rst, with how far it got. The patched bench passes
+  its twelve runs, coverage and the mutant draw on the patched RTL
+  (`signoff run signoff/acq_top_eco.toml --only
+  design,bench,coverage,mutants`); the ECO's own sign-off and the project's
+  checks on the ECO'd top have not run.
 - Release 1.1 is the build of commit 83db747 from an empty build folder
   (runs/release_1_1_clean.rst). One `make -j3 signoff
   SIGNOFF_FLAGS=--record` in a fresh clone checked out clean at 83db747,
@@ -127,6 +140,19 @@ Closed in release 1.1:
 
 Open:
 
+- Release 1.2 is not signed off. Its ECO has run through the stages that
+  runs/release_1_2_eco.rst lists; its sign-off configuration
+  (signoff/acq_top_eco.toml) has run only its function checks. The frozen
+  table names no exception yet and the ECO's goals (cells added, nets
+  rerouted, no start cell moved beyond the named clock cells) are not set,
+  since both come from the frozen check's first run.
+- Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
+  in release 1.1's draw and in release 1.2's. The specification now states
+  when a lane may enable its table SRAM (section Tables and stored
+  products), which the mutant breaks, but no run can see it at the top's
+  ports, and the bench may not look inside the design (tb/README.rst).
+  Sign-off's analysis that would set it aside as a change of RAM pins while
+  idle does not finish within its time limit on the top.
 - The clk path skew at SS has 3.2 ps left. The balance works on the
   finish database's extraction; the ECO's own repair and the rerouting of
   the swapped cells' nets moved the top's groups again (a flat trial of
@@ -171,7 +197,9 @@ off.
 ## Use
 
 - `bash .ci/run` is the test command. It runs the model's self-check, sign-off
-  of the RTL and testbench (lock, design, bench, coverage, mutants), acq_lane
+  of the RTL and testbench (lock, design, bench, coverage, mutants), the
+  patched model's self-check and the patched bench on the patched RTL
+  (lock, design, bench of release 1.2), acq_lane
   through global placement with the floorplan checks, and the early
   constraint check of every level.
 - `make final-LEVEL` builds a level to its final database and GDS, ECO
@@ -205,3 +233,12 @@ off.
   GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode SDCs and a
   manifest) from each level's final database into build/handoff/.
 - `python3 model/gen_cases.py` regenerates tests/cases/.
+- Release 1.2: `make eco-tree` applies eco/*.patch to a copy under
+  build/eco/tree, `make eco-final` builds the ECO'd top under
+  build/acq_top_eco/ from release 1.1's final top, `make
+  signoff-acq_top_eco` runs the clock report and flat timing on it and
+  then its sign-off, and `make eco-checks` runs the project's checks on it.
+  `make -j3 signoff` now builds and judges release 1.1 as before
+  (`make signoff-release-1.1` does only that) and then release 1.2.
+  `make handoff` writes release 1.2's views: the partitions' and the ECO'd
+  top's (`HANDOFF_BUILD=build` gives release 1.1's).
