@@ -21,8 +21,14 @@ The rebuilt release 1.1 gave SIGNOFF PASS at all three levels with the
 figures of runs/release_1_1_clean.rst to the last digit printed (capture
 setup 0.023782 ns, hold 0.009611 ns; lane setup 0.003426 ns, hold
 0.010055 ns; top setup 0.029646 ns, hold 0.007779 ns, power 122.56 mW,
-cell area 1337.8 um²). Its project checks were still running when this
-record was written.
+cell area 1337.8 um²). Every project check passed with release 1.1's
+figures as well: flat setup +3.4 ps at SS and hold +10.6 ps at FF; clk
+insertion 427.3 ps and path skew 96.8 ps at SS, 87.3 ps at FF; clk_axi
+84.2 and 71.3 ps; the 24 top chains flushed; Vt mix, hold buffers,
+utilization, channels, grid DRC, drop shares and the four-state reset run.
+That `make -j3 signoff` (the release 1.1 target, as the checkout's
+Makefile stood when it started) ran from 22:47 to 03:45 UTC and exited 0;
+it shared the machine with the work recorded here.
 The earlier release 1.1 records did not print the MD5 sums of the final
 netlists, so eco/release_1_1.md5 takes them from this build, and the ECO
 stage stops unless the start matches them:
@@ -144,14 +150,27 @@ How far it ran
   nearer than +55 ps. The balance takes its target from the mean of every
   group, the new late ones included, so it sped up 30 frozen groups by
   master swaps towards that target instead (30 swaps in its first pass).
-  The cause of the late leaves has not been found yet. Two candidates are
-  the unbuffered copied logic around them, whose slow edges this
-  extraction times before repair, and the placement of each leaf at the
-  centroid of its registers rather than near its parent's driver. Until
-  it is found and fixed, the clk path skew limit (100 ps, 3.2 ps left in
-  release 1.1) cannot hold on the ECO'd top.
-- A third start of the first repair session, with both fixes, was running
-  when this record was written; its outcome is not part of this record.
+  A look at the routed database afterwards shows the main cause for
+  leaves 5 and 6. Their 22 registers (the sampled threshold) were placed
+  beside the result port's comparator, at x = 252 to 261 um, because the
+  placement targets follow only the data nets. Their clock gate,
+  u_sequencer.u_gate_hypothesis.u_icg, stands at x = 149.1 um, and the
+  frozen branch buffer beside which the leaves were copied at 166.8 um, so
+  each new leaf hangs about 100 um of clock wire off the gate. Leaf 3's
+  twelve clk_axi registers spread from x = 127 to 151 um around a leaf at
+  134 um, since the groups are cut by x order alone. The next run must
+  draw each new register towards the frozen registers of its own clock
+  as well, cut the groups by place, and take the balance's target from
+  the frozen groups alone. Until then the clk path skew limit (100 ps,
+  3.2 ps left in release 1.1) cannot hold on the ECO'd top.
+- A third start of the first repair session, with both fixes, read the
+  same late leaves and was stopped, since the leaves' cause (below) lies in
+  the edit step.
+- A fourth run from the edit step draws each new register on a clock gate
+  or clk_axi halfway towards the frozen registers of its clock, and the
+  balance takes its target from the frozen groups alone. It was running
+  when this record was written (legalization's largest move 22.3 um,
+  2,761 fillers removed); its outcome is not part of this record.
 
 Not run yet
 -----------

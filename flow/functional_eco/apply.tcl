@@ -218,6 +218,26 @@ foreach inst $added_cells {
   }
 }
 
+# A new register on a clock gate or on clk_axi is drawn halfway towards the
+# frozen registers of its clock, which sit together. Placed by its data
+# nets alone, the sampled threshold landed 100 um from its clock gate, and
+# its leaves came 58 ps late. The root clock's registers spread over the
+# die and give no such place.
+dict for {digest pins} $clock_pins {
+  if {![dict exists $siblings $digest]} continue
+  set members [dict get $siblings $digest]
+  if {[llength $members] > 300} continue
+  set xs [lmap member $members {lindex [center $member] 0}]
+  set ys [lmap member $members {lindex [center $member] 1}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach pin $pins {
+    set inst [$pin getInst]
+    lassign [dict get $targets $inst] x y
+    dict set targets $inst [list [expr {($x + $cx) / 2}] [expr {($y + $cy) / 2}]]
+  }
+}
+
 # CLOCK LEAVES
 # New registers never join an existing leaf: each group of at most 16 on
 # one clock gets a leaf buffer of its own, a copy of the nearest frozen

@@ -12,6 +12,21 @@ foreach inst [$block getInsts] {
 }
 source flow/acq_top/clock_balance.tcl
 
+# The balance's target is the mean of the frozen groups alone: with the new
+# leaves in it, late new leaves drew the target after the frozen tree, and
+# the balance sped up 30 frozen groups towards it. The new leaves are set by
+# their delay cells below.
+rename ::clock_balance::groups ::clock_balance::all_groups
+proc ::clock_balance::groups {} {
+  set frozen {}
+  dict for {name pins} [all_groups] {
+    if {![string match clkbuf_leaf_eco_* $name]} {
+      dict set frozen $name $pins
+    }
+  }
+  return $frozen
+}
+
 # NEW LEAVES
 # Each new leaf is aimed at the mean arrival of its clock's registers. One
 # that comes early gets delay cells of the clock tree stage's kind ahead of
