@@ -158,11 +158,10 @@ How far it ran
   frozen branch buffer beside which the leaves were copied at 166.8 um, so
   each new leaf hangs about 100 um of clock wire off the gate. Leaf 3's
   twelve clk_axi registers spread from x = 127 to 151 um around a leaf at
-  134 um, since the groups are cut by x order alone. The next run must
-  draw each new register towards the frozen registers of its own clock
-  as well, cut the groups by place, and take the balance's target from
-  the frozen groups alone. Until then the clk path skew limit (100 ps,
-  3.2 ps left in release 1.1) cannot hold on the ECO'd top.
+  134 um, since the groups are cut by x order alone. The fourth run
+  below draws each new register towards the frozen registers of its own
+  clock as well and takes the balance's target from the frozen groups
+  alone. Cutting the groups by place is not done yet.
 - A third start of the first repair session, with both fixes, read the
   same late leaves and was stopped, since the leaves' cause (below) lies in
   the edit step.
