@@ -299,18 +299,19 @@ dict for {digest pins} $clock_pins {
 }
 
 # CLOCK LEAVES
-# New registers never join an existing leaf: each group of at most 16 on
-# one clock gets a leaf buffer of its own, a copy of the nearest frozen
-# register's leaf buffer on the same clock, driven from that buffer's own
-# input net, so that it starts near the arrival of its neighbours.
+# Each group of at most 16 new registers on one clock gets a leaf buffer of
+# its own, a copy of the nearest frozen register's leaf buffer on the same
+# clock, driven from that buffer's own input net, so that it starts near
+# the arrival of its neighbours; or, where ECO_LEAF_JOIN says so below, the
+# group joins that frozen leaf.
 set leaf_count 0
 set leaves {}
 
 # ECO_LEAF_CUT=bisect halves a clock's new registers across their longer
 # spread until each group has at most 16; otherwise groups follow x order.
 set leaf_cut [expr {[info exists ::env(ECO_LEAF_CUT)] ? $::env(ECO_LEAF_CUT) : "x"}]
-proc bisect_pins {pins} {
-  if {[llength $pins] <= 16} {
+proc bisect_pins {pins {limit 16}} {
+  if {[llength $pins] <= $limit} {
     return [list $pins]
   }
   set xs [lmap pin $pins {lindex [dict get $::targets [$pin getInst]] 0}]
@@ -321,14 +322,28 @@ proc bisect_pins {pins} {
     expr {[lindex [dict get $::targets [$a getInst]] $axis] - [lindex [dict get $::targets [$b getInst]] $axis]}
   }} $axis] $pins]
   set half [expr {([llength $sorted] + 1) / 2}]
-  return [concat [bisect_pins [lrange $sorted 0 [expr {$half - 1}]]] [bisect_pins [lrange $sorted $half end]]]
+  return [concat [bisect_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_pins [lrange $sorted $half end] $limit]]
 }
+# ECO_LEAF_JOIN, a pattern on the copied leaf buffer's name, makes the
+# groups whose nearest frozen leaf it matches join that leaf's net instead:
+# a copy hangs a new pin on the leaf's parent net, which is then routed
+# again, and clknet_1_1_0_clk_axi_regs came out so with four times its
+# capacitance and its frozen leaves 95 ps late. A leaf net is short, and
+# only its own registers see the added load.
+# Joined groups are cut to at most 8 registers, and each takes the nearest
+# frozen leaf that no other group has joined yet, so that no leaf gains
+# more than 8 loads while another is free.
+set leaf_join [expr {[info exists ::env(ECO_LEAF_JOIN)] ? $::env(ECO_LEAF_JOIN) : ""}]
+set group_limit [expr {$leaf_join eq "" ? 16 : 8}]
+set joined {}
+set joined_nets {}
 dict for {digest pins} $clock_pins {
   if {![dict exists $siblings $digest]} {
     error "functional eco: no frozen register shares the clock of [[[lindex $pins 0] getInst] getName]"
   }
   if {$leaf_cut eq "bisect"} {
-    set cut_groups [bisect_pins $pins]
+    set cut_groups [bisect_pins $pins $group_limit]
   } else {
     set pins [lsort -command {apply {{a b} {
       expr {[lindex [dict get $::targets [$a getInst]] 0] - [lindex [dict get $::targets [$b getInst]] 0]}
@@ -361,6 +376,30 @@ dict for {digest pins} $clock_pins {
       error "functional eco: [$nearest getName] has no leaf buffer to copy"
     }
     set leaf [$driver getInst]
+    if {$leaf_join ne "" && [string match $leaf_join [$leaf getName]]} {
+      set best 1e18
+      foreach sibling [dict get $siblings $digest] {
+        set net [[$sibling findITerm CLK] getNet]
+        if {[dict exists $joined_nets $net]} continue
+        set free_driver [$net getFirstOutput]
+        if {$free_driver eq "NULL" || ![string match $leaf_join [[$free_driver getInst] getName]]} continue
+        lassign [center $sibling] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set sibling_net $net
+          set leaf [$free_driver getInst]
+        }
+      }
+      dict set joined_nets $sibling_net 1
+      foreach pin $group {
+        $pin connect $sibling_net
+      }
+      dict set touched_nets $sibling_net 1
+      lappend joined [list [$leaf getName] [llength $group]]
+      puts "functional eco: [llength $group] registers join [$leaf getName]"
+      continue
+    }
     set parent [[$leaf findITerm A] getNet]
     incr leaf_count
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_leaf_eco_$leaf_count]
@@ -670,8 +709,10 @@ global_connect
 # the clock cells that it may swap. A start cell with an input that new
 # logic drives (a register of a changed cone, or a chain link after a new
 # register) stays free, since repair must be able to buffer ahead of it;
-# the frozen table names it if repair resizes it. A start net with new
-# loads left on it (chain links) is dont_touch instead.
+# the frozen table names it if repair resizes it. Every start net that a
+# start cell or a port still drives is dont_touch: repair_design otherwise
+# buffers such a net on its own estimate and stops where a load is a
+# dont_touch start cell (RSZ-3006 on _03114_, third run).
 set changed_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_names [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -695,16 +736,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $nets [plain [$net getName]]]} continue
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && ![is_start [$driver getInst]]} continue
-  set mixed 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_start [$iterm getInst]]} {
-      set mixed 1
-    }
-  }
-  if {$mixed || [dict exists $isolated_nets $net]} {
-    $net setDoNotTouch 1
-    incr frozen_nets
-  }
+  $net setDoNotTouch 1
+  incr frozen_nets
 }
 set removed_file [open $::env(RESULTS_DIR)/functional_eco_removed.txt a]
 foreach name $changed_cells {

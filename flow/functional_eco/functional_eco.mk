@@ -78,11 +78,16 @@ $(ECO_HOME)/patch.txt: $(ECO_HOME)/synth.v build/acq_top/synth.v $(ECO_HOME)/sta
 
 # EDITS, PLACEMENT, CHAINS, CLOCK LEAVES AND ROUTING
 # New registers on a clock gate or clk_axi go to their frozen neighbours'
-# centroid, and each clock's new registers are cut into leaf groups by
-# place, so that a new leaf sits by the frozen leaf that it copies.
+# centroid, and each clock's new registers are cut into groups by place.
+# With ECO_LEAF_JOIN=* each group joins the nearest free frozen leaf of its
+# clock. A copied leaf (ECO_LEAF_JOIN empty) hangs a new pin on a frozen
+# parent net, and in the third run (runs/release_1_2_eco.rst) that made
+# the frozen leaf of u_sequencer.cap_pass 24 ps late with the parent's
+# wires kept (ECO_KEEP_CLOCK_WIRES=1) and 31 ps late without.
 ECO_CLOCK_PULL ?= 1
 ECO_LEAF_CUT ?= bisect
 ECO_KEEP_CLOCK_WIRES ?= 0
+ECO_LEAF_JOIN ?= *
 # The result is the patch variant's 6_1_fill, which the final report
 # extracts for the repair sessions.
 $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/functional_eco/apply.tcl
@@ -90,7 +95,7 @@ $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/funct
 	cp build/acq_top/results/asap7/acq_top/eco/6_1_fill.sdc $(call eco_results,patch)/6_1_fill.sdc
 	$(eco_orfs) FLOW_VARIANT=patch run RUN_SCRIPT=flow/functional_eco/apply.tcl RUN_LOG_NAME_STEM=6_eco_apply \
 	  ECO_START_ODB=build/acq_top/final.odb ECO_PATCH=$(ECO_HOME)/patch.txt \
-	  ECO_CLOCK_PULL=$(ECO_CLOCK_PULL) ECO_LEAF_CUT=$(ECO_LEAF_CUT) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES)
+	  ECO_CLOCK_PULL=$(ECO_CLOCK_PULL) ECO_LEAF_CUT=$(ECO_LEAF_CUT) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES) 'ECO_LEAF_JOIN=$(ECO_LEAF_JOIN)'
 	$(eco_orfs) FLOW_VARIANT=patch do-6_report
 	cp $(call eco_results,patch)/6_final.odb $@
 
