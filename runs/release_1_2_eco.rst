@@ -11,10 +11,10 @@ build/eco/tree. The ECO stage is `make eco-final`
 (flow/functional_eco/functional_eco.mk), and its sign-off configuration is
 signoff/acq_top_eco.toml.
 
-This record covers two sessions' runs, each on a rebuild of release 1.1
-from an empty build folder. Neither reached the ECO's sign-off. The first
-run is kept below as it was recorded. The second run, on 2026-12-25, is
-under "Second run".
+This record covers three sessions' runs, each on a rebuild of release 1.1
+from an empty build folder. None reached the ECO's sign-off. The first
+and second runs are kept below as they were recorded. The third run, on
+the evening of 2026-12-25, is under "Third run".
 
 First run
 ---------
@@ -349,3 +349,132 @@ Not run yet
 
 `bash .ci/run` on a clean clone of commit 7a20973, with an empty HOME, gave
 9 passed, 0 failed.
+
+Third run
+---------
+
+Release 1.1
+^^^^^^^^^^^
+
+The build folder was empty again. `make -j3 signoff-release-1.1` at
+commit d66ae5f ran from 17:52 to 21:57 UTC and exited 0. The top's final
+database was written at 20:58, and the ECO's start check passed on it
+(the three final netlists have the MD5 sums of eco/release_1_1.md5). All three
+levels gave SIGNOFF PASS with release 1.1's figures (top setup +29.6 ps,
+hold +7.8 ps; lane +3.4 and +10.1 ps; capture +23.8 and +9.6 ps), and
+every project check passed.
+
+Two variants of the edit step
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both start from the same synthesis and cone patch as run 2b, with the
+isolation buffers, and each ran in its own ECO_HOME with eight threads:
+
+- J: the clk_axi groups join the nearest frozen leaf
+  (ECO_LEAF_JOIN=\*clk_axi\*), the clk groups get copied leaves, and
+  touched clock nets are routed again whole.
+- K: every group gets a copied leaf, and the frozen clock nets that gain
+  a leaf keep their wires (ECO_KEEP_CLOCK_WIRES=1), as in run 2c.
+
+In both, the edit step added 64 registers and 509 gates, swept 233,
+isolated 346 start nets, and removed 4,174 fillers; legalization moved a
+cell by 12.8 um at most. Both routed with 0 violations; J's routed database
+was written at 22:07 and K's at 22:16.
+
+The project's flat session at SS in func mode (checks/flat_timing.sh with
+FLAT_NETLIST_acq_top and FLAT_SPEF_acq_top set to the patch variant's
+6_final.v and 6_final.spef) read these figures before any repair. The release 1.1 column gives the
+flat figures of the second run's rebuild and the clock report of
+runs/release_1_1_clean.rst. The final netlists of the second and third
+runs' rebuilds both have the MD5 sums of eco/release_1_1.md5.
+
+.. code-block:: text
+
+   figure                      release 1.1     J          K
+   setup WNS (ps)              +3.4            -190.1     -190.0
+   hold WNS at SS (ps)         +19.2           -40.1      -25.1
+   clk insertion (ps)          427.3           465.7      459.2
+   clk path skew (ps)          96.8            126.9      120.5
+   clk_axi insertion (ps)      401.9           441.5      451.4
+   clk_axi path skew (ps)      84.2            88.6       92.6
+
+The clk_axi figures show that joining frozen leaves works on clk_axi: 88.6 ps of
+path skew, where the copied leaves of run 2a came 113 ps late. The clk
+skew is over its 100 ps limit in both variants. The worst pair starts at
+u_sequencer.cap_pass, whose clock arrives through
+clkbuf_1_0_0_clk_regs and clkbuf_leaf_0_clk_regs. A flat session that
+printed the arrivals along that path (SS, func) gave:
+
+.. code-block:: text
+
+   pin                                          release 1.1   K
+   clkbuf_1_0_0_clk_regs/Y                      293.2         293.9
+   balance_leaf_0_clk_regs_delay4250/A          320.0         339.7
+   u_sequencer.cap_pass$_SDFF_PN0_/CLK          419.1         442.9
+
+The 20 ps are on clknet_1_0_0_clk_regs, the frozen parent net that
+gained the copied clk leaves beside clkbuf_leaf_5_clk_regs. That happened
+in K as well, where the net kept its wires and only gained the new
+branches. In J, which routes the net again, cap_pass arrives at
+449.7 ps. In the first repair session, the balance could not bring this
+leaf back: it ended 38 swaps with the groups from -10.3 to +41.9 ps around
+a target of 389.5 ps ("clkbuf_leaf_0_clk_regs +29.2 ps, no swap brings it
+nearer").
+
+Repair stop, and the net marks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both variants' first repair sessions stopped in repair_design:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_08393_/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _03114_
+
+_03114_ is a start net that a start cell drives, and the edit step had
+left it free. Commit f5cd9bc makes every start net that a start cell or a
+port drives dont_touch. To test the rule without routing again, a scratch
+OpenROAD script set the same marks on both routed databases (379 nets were
+dont_touch, 9,415 more after it). The rule marks nets only after the
+route, so the routed databases are otherwise the ones that the new
+edit step writes for these variants. J's first repair session then ran
+through:
+
+- The balance made 38 swaps (see above).
+- repair_design inserted 76 buffers on 56 nets and resized 6 cells.
+- Setup repair resized 28 cells. One endpoint stayed inside the setup
+  margin (u_sequencer.hyp_shift[17]), and none had negative slack.
+- Hold repair at SS found 14 endpoints and inserted one buffer. The worst
+  endpoint stayed at -41.1 ps: u_result_port.found/SI, the scan input of a
+  new register. Its input net is the chain link from a start register's
+  QN, a start net with its functional loads on it, which is dont_touch,
+  so repair cannot buffer it.
+
+K's repair was stopped after the same RSZ-3006, to free its cores for
+run A.
+
+Run A
+^^^^^
+
+Run A applies commit f5cd9bc's edit step (ECO_LEAF_JOIN=\*, the new
+default): every group of at most eight new registers joins the nearest
+frozen leaf that no other group has joined, so no frozen parent clock net
+gains a pin. The groups went to clkbuf_leaf_0, _5, _6 and _7_clk_regs
+(5, 5, 4 and 4 registers), clkbuf_4_8 to 4_11_0_clk_axi_regs (6 each)
+and u_icg_branch_1 to _4 of u_sequencer.u_gate_hypothesis (5, 5, 6 and 6).
+It started at 22:30.
+
+Open after the third run
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Run A's route and clock report, and J's second and third repair
+  sessions, had not ended when this record was written.
+- A new register's scan input hangs on a dont_touch start net (the chain
+  link), where hold repair cannot reach it. The chain link needs an
+  isolation buffer, as the functional loads have; this is not built yet.
+- clkbuf_leaf_0_clk_regs, which drives cap_pass, gains five registers in
+  run A. cap_pass starts release 1.1's worst clk pair, so the added load
+  there counts against the 3.2 ps that release 1.1 left.
+- The ECO's sign-off, the project's checks on the ECO'd top and one
+  `make signoff` covering both releases have not run.
+

@@ -142,19 +142,21 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.2 is not signed off. Its ECO has run through the stages that
-  runs/release_1_2_eco.rst lists, and no run has finished its repair
-  sessions. Its sign-off configuration (signoff/acq_top_eco.toml) has run
-  only its function checks, and the project's checks have not run on the
-  ECO'd top, the four flat sessions (setup and hold at SS and at FF, in func
-  and in shift) among them. In the second run the clk_axi parent net that
-  gained the new leaves was routed again whole at four and a half times its
-  capacitance, and both new clk_axi leaves, with the frozen ones on its west
-  branch, came more than 110 ps late. Its first repair session stopped on
-  a dont_touch start register (RSZ-3006). The runs that try the fixes of
-  both were not finished when this was written. The frozen table names no
-  exception yet and the ECO's goals (cells added, nets rerouted, no start
-  cell moved beyond the named cells) are not set.
+- Release 1.2 is not signed off. No ECO run has finished its repair
+  sessions, so its sign-off configuration (signoff/acq_top_eco.toml) has
+  run only its function checks, and the project's checks, the four flat
+  sessions among them, have not run on the ECO'd top. In the third run
+  (runs/release_1_2_eco.rst), copied clock leaves put new pins on frozen
+  parent clock nets, and the frozen leaf of u_sequencer.cap_pass came 24
+  to 31 ps late. The clk path skew then read 120.5 and 126.9 ps against
+  100 ps before repair, and the repair's balance could not bring it back.
+  Commit f5cd9bc makes the new registers join frozen leaves instead; its
+  run (run A) had not finished when this was written. A new register's
+  scan input hangs on a dont_touch chain link, where hold repair cannot
+  reach it (-41.1 ps at SS in the third run), and no fix is built yet.
+  The frozen table names no exception yet, and the ECO's goals (cells
+  added, nets rerouted, no start cell moved beyond the named cells) are
+  not set.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
