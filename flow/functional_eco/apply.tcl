@@ -578,7 +578,12 @@ foreach index $own_indices {
 }
 puts "functional eco: [llength $own_indices] own chains of $own_total registers, new quotas [dict values $quotas]"
 
+# A new register's scan input hangs off an isolation buffer where the
+# link comes from a start register, whose output net is dont_touch with
+# its functional loads: on the net itself, hold repair could not reach the
+# scan input (-41.1 ps at SS on u_result_port.found/SI, third run).
 set chain_links {}
+set scan_isolation {}
 foreach inst [lsort -command {apply {{a b} {
   expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
 }}} $added_registers] {
@@ -610,7 +615,20 @@ foreach inst [lsort -command {apply {{a b} {
     [$inst findITerm QN] connect $own
   }
   $link connect $own
-  [$inst findITerm SI] connect $output
+  set driver [$output getFirstOutput]
+  if {$driver ne "NULL" && [is_start [$driver getInst]]} {
+    incr isolation_count
+    set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$isolation_count]
+    set isolated [odb::dbNet_create $block eco_isolation_net_$isolation_count]
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $isolated
+    [$inst findITerm SI] connect $isolated
+    dict set touched_nets $isolated 1
+    lappend added_cells $buffer
+    lappend scan_isolation [list $buffer $inst]
+  } else {
+    [$inst findITerm SI] connect $output
+  }
   set enable [[$previous findITerm SE] getNet]
   [$inst findITerm SE] connect $enable
   dict set touched_nets $output 1
@@ -629,6 +647,37 @@ foreach index $own_indices {
 }
 foreach link $chain_links {
   puts "functional eco: chain [lindex $link 0]: [lindex $link 2] after [lindex $link 1]"
+}
+# The scan isolation buffers start at their register and are legalized
+# with every other cell locked.
+if {[llength $scan_isolation]} {
+  foreach pair $scan_isolation {
+    lassign $pair buffer register
+    lassign [center $register] x y
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -index 0 $scan_isolation $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set displacement 0
+  foreach pair $scan_isolation {
+    lassign $pair buffer register
+    lassign [center $buffer] bx by
+    lassign [center $register] rx ry
+    set displacement [expr {max($displacement, abs($bx - $rx) + abs($by - $ry))}]
+  }
+  puts "functional eco: [llength $scan_isolation] scan inputs isolated, buffers at most [format %.2f [expr {double($displacement) / $dbu}]] um from their register"
 }
 
 # ROUTING
