@@ -429,9 +429,9 @@ wires. Area is standard cells and SRAMs, in um².
      - 0
      - 64 registers and 509 gates added, 233 swept
      - release_1_2_eco.rst
-   * - release 1.2, third run on a third rebuild of release 1.1 from an empty folder (``make -j3 signoff-release-1.1``, 17:52 to 21:57 UTC; SIGNOFF PASS at every level with release 1.1's figures): variants J (clk_axi groups join frozen leaves) and K (copied leaves, clock wires kept), then run A (every group joins a frozen leaf)
+   * - release 1.2, third run on a third rebuild of release 1.1 from an empty folder (``make -j3 signoff-release-1.1``, 17:52 to 21:57 UTC; SIGNOFF PASS at every level with release 1.1's figures): variants J (clk_axi groups join frozen leaves) and K (copied leaves, clock wires kept), then run B (every group joins a frozen leaf, and new scan inputs are isolated from start nets)
      - acq_top (ECO)
-     - J and K routed clean (0 violations); before repair, clk path skew 126.9 ps (J) and 120.5 ps (K) against 100, clk_axi 88.6 and 92.6 ps; both first repair sessions stopped with RSZ-3006 on a free start net; with every start-driven net dont_touch, J's first session got through repair_design, and hold stayed at -41.1 ps on a new register's scan input
+     - J and K routed clean (0 violations); before repair, clk path skew 126.9 ps (J) and 120.5 ps (K) against 100, clk_axi 88.6 and 92.6 ps; both first repair sessions stopped with RSZ-3006 on a free start net; with every start-driven net dont_touch, J's first session got through repair_design, and hold stayed at -41.1 ps on a new register's scan input; run B was in routing when recorded
      - -190.1 (J, flat session at SS, unrepaired)
      -
      - -40.1 (J, flat session at SS, unrepaired)

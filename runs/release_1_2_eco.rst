@@ -462,16 +462,23 @@ frozen leaf that no other group has joined, so no frozen parent clock net
 gains a pin. The groups went to clkbuf_leaf_0, _5, _6 and _7_clk_regs
 (5, 5, 4 and 4 registers), clkbuf_4_8 to 4_11_0_clk_axi_regs (6 each)
 and u_icg_branch_1 to _4 of u_sequencer.u_gate_hypothesis (5, 5, 6 and 6).
-It started at 22:30.
+It started at 22:30 and was stopped in routing at 22:43, for run B.
+
+Run B
+^^^^^
+
+Run B is run A with commit f754f1f's scan isolation: where a new register's
+chain link comes from a start register, its scan input hangs off a BUFx2
+of its own, so that hold repair can buffer the new net. Its edit step
+joined the same leaves as run A, isolated 26 scan inputs (the other 38 new
+registers follow new registers in their chains), with the buffers at most
+13.9 um from their registers, and went on to routing at 22:42.
 
 Open after the third run
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Run A's route and clock report, and J's second and third repair
+- Run B's route and clock report, and J's second and third repair
   sessions, had not ended when this record was written.
-- A new register's scan input hangs on a dont_touch start net (the chain
-  link), where hold repair cannot reach it. The chain link needs an
-  isolation buffer, as the functional loads have; this is not built yet.
 - clkbuf_leaf_0_clk_regs, which drives cap_pass, gains five registers in
   run A. cap_pass starts release 1.1's worst clk pair, so the added load
   there counts against the 3.2 ps that release 1.1 left.

@@ -150,10 +150,11 @@ Open:
   parent clock nets, and the frozen leaf of u_sequencer.cap_pass came 24
   to 31 ps late. The clk path skew then read 120.5 and 126.9 ps against
   100 ps before repair, and the repair's balance could not bring it back.
-  Commit f5cd9bc makes the new registers join frozen leaves instead; its
-  run (run A) had not finished when this was written. A new register's
-  scan input hangs on a dont_touch chain link, where hold repair cannot
-  reach it (-41.1 ps at SS in the third run), and no fix is built yet.
+  Commit f5cd9bc makes the new registers join frozen leaves instead. In
+  the same run, hold repair could not reach a new register's scan input
+  on a dont_touch chain link (-41.1 ps at SS), and commit f754f1f puts an
+  isolation buffer ahead of such inputs. The run with both (run B) had not
+  finished routing when this was written.
   The frozen table names no exception yet, and the ECO's goals (cells
   added, nets rerouted, no start cell moved beyond the named cells) are
   not set.
