@@ -450,6 +450,12 @@ through:
   QN, a start net with its functional loads on it, which is dont_touch,
   so repair cannot buffer it.
 
+The session's detailed route had reached its seventh stubborn-tiles
+iteration, with 5 violations left, when the kernel's out-of-memory killer
+stopped it at 22:52. Run B's route and a CI run in a clean clone were
+running beside it, and three jobs of that size do not fit in this
+machine's 47 GB. J's later repair sessions did not run.
+
 K's repair was stopped after the same RSZ-3006, to free its cores for
 run A.
 
@@ -477,8 +483,10 @@ registers follow new registers in their chains), with the buffers at most
 Open after the third run
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Run B's route and clock report, and J's second and third repair
-  sessions, had not ended when this record was written.
+- Run B's route and clock report had not ended when this record was
+  written (23:20 UTC, in the detailed route's second optimization
+  iteration; 7,569 and then 1,205 violations).
+- No repair session has yet run to its end on any variant.
 - clkbuf_leaf_0_clk_regs, which drives cap_pass, gains five registers in
   run A. cap_pass starts release 1.1's worst clk pair, so the added load
   there counts against the 3.2 ps that release 1.1 left.
