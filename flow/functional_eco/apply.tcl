@@ -334,7 +334,9 @@ proc bisect_pins {pins {limit 16}} {
 # Joined groups are cut to at most 8 registers, and each takes the nearest
 # frozen leaf that no other group has joined yet, so that no leaf gains
 # more than 8 loads while another is free.
+# Leaves named in ECO_LEAF_AVOID take no new loads.
 set leaf_join [expr {[info exists ::env(ECO_LEAF_JOIN)] ? $::env(ECO_LEAF_JOIN) : ""}]
+set leaf_avoid [expr {[info exists ::env(ECO_LEAF_AVOID)] ? $::env(ECO_LEAF_AVOID) : ""}]
 set group_limit [expr {$leaf_join eq "" ? 16 : 8}]
 set joined {}
 set joined_nets {}
@@ -383,6 +385,7 @@ dict for {digest pins} $clock_pins {
         if {[dict exists $joined_nets $net]} continue
         set free_driver [$net getFirstOutput]
         if {$free_driver eq "NULL" || ![string match $leaf_join [[$free_driver getInst] getName]]} continue
+        if {[[$free_driver getInst] getName] in $leaf_avoid} continue
         lassign [center $sibling] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$distance < $best} {

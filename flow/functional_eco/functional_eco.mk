@@ -84,10 +84,16 @@ $(ECO_HOME)/patch.txt: $(ECO_HOME)/synth.v build/acq_top/synth.v $(ECO_HOME)/sta
 # parent net, and in the third run (runs/release_1_2_eco.rst) that made
 # the frozen leaf of u_sequencer.cap_pass 24 ps late with the parent's
 # wires kept (ECO_KEEP_CLOCK_WIRES=1) and 31 ps late without.
+# A joined leaf keeps its wires, so that the router only adds the new
+# branches: routed again whole in run B, clknet_leaf_0_clk_regs went from
+# 9.4 to 36.5 fF and cap_pass's clock came 92 ps late. cap_pass and
+# cap_claim, on clkbuf_leaf_0_clk_regs, start release 1.1's worst clk pairs
+# (path skew 96.8 ps at SS against 100), so that leaf takes no new loads.
 ECO_CLOCK_PULL ?= 1
 ECO_LEAF_CUT ?= bisect
-ECO_KEEP_CLOCK_WIRES ?= 0
+ECO_KEEP_CLOCK_WIRES ?= 1
 ECO_LEAF_JOIN ?= *
+ECO_LEAF_AVOID ?= clkbuf_leaf_0_clk_regs
 # The result is the patch variant's 6_1_fill, which the final report
 # extracts for the repair sessions.
 $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/functional_eco/apply.tcl
@@ -95,7 +101,8 @@ $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/funct
 	cp build/acq_top/results/asap7/acq_top/eco/6_1_fill.sdc $(call eco_results,patch)/6_1_fill.sdc
 	$(eco_orfs) FLOW_VARIANT=patch run RUN_SCRIPT=flow/functional_eco/apply.tcl RUN_LOG_NAME_STEM=6_eco_apply \
 	  ECO_START_ODB=build/acq_top/final.odb ECO_PATCH=$(ECO_HOME)/patch.txt \
-	  ECO_CLOCK_PULL=$(ECO_CLOCK_PULL) ECO_LEAF_CUT=$(ECO_LEAF_CUT) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES) 'ECO_LEAF_JOIN=$(ECO_LEAF_JOIN)'
+	  ECO_CLOCK_PULL=$(ECO_CLOCK_PULL) ECO_LEAF_CUT=$(ECO_LEAF_CUT) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES) 'ECO_LEAF_JOIN=$(ECO_LEAF_JOIN)' \
+	  'ECO_LEAF_AVOID=$(ECO_LEAF_AVOID)'
 	$(eco_orfs) FLOW_VARIANT=patch do-6_report
 	cp $(call eco_results,patch)/6_final.odb $@
 
@@ -191,14 +198,17 @@ check-eco-ir-share:
 
 # SIGN-OFF
 # Its own configuration, after the partitions' runs, which its levels
-# check reads. The clock report runs first, inside the ECO.
+# check reads. The flat sessions, with the clock report, and the frozen
+# table's comparison run first; the sign-off runs whatever they give, and
+# the target fails if any of the three failed.
 .PHONY: signoff-acq_top_eco
 signoff-acq_top_eco: $(ECO_HOME)/final.odb $(ECO_TREE)/done
 	mkdir -p build/logs
 	rm -f build/logs/signoff_acq_top_eco.status
-	if $(MAKE) --no-print-directory -k $(ECO_FLAT_CHECKS) check-eco-frozen-table && \
-	    $(call signoff_level,acq_top_eco); then \
-	  echo pass; else echo fail; fi > build/logs/signoff_acq_top_eco.status
+	failed=0; \
+	$(MAKE) --no-print-directory -k $(ECO_FLAT_CHECKS) check-eco-frozen-table || failed=1; \
+	if $(call signoff_level,acq_top_eco); then :; else failed=1; fi; \
+	if [ $$failed -eq 0 ]; then echo pass; else echo fail; fi > build/logs/signoff_acq_top_eco.status
 	grep -qx pass build/logs/signoff_acq_top_eco.status
 
 # CI
