@@ -123,3 +123,24 @@ load_ff = 10
 [power]
 macro_mw.acq_lane = 21.68
 macro_mw.acq_capture = 32.17
+
+# ECO FOOTPRINT
+# The patch adds 573 cells (64 registers, 509 gates) and the scan
+# isolation buffers; the rest is repair on the new logic. Removed cells are
+# the dead gates of the changed cones (233), and moved start cells are the
+# clock cells that the balance resizes.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
