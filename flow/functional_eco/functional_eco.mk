@@ -156,7 +156,7 @@ ECO_FLAT_CHECKS := $(foreach corner,slow fast,$(foreach mode,func shift,check-ec
 .PHONY: $(ECO_FLAT_CHECKS)
 $(ECO_FLAT_CHECKS): check-eco-flat-timing-%: $(ECO_HOME)/final.odb
 	FLAT_NETLIST_acq_top=$(ECO_HOME)/final.v FLAT_SPEF_acq_top=$(ECO_HOME)/final.spef \
-	  FLAT_WORK=build/checks/eco/flat_timing 'FLAT_SIDES=setup hold' \
+	  FLAT_WORK=build/checks/eco/flat_timing FLAT_SIDES='setup hold' \
 	  checks/flat_timing.sh $(subst -, ,$*)
 
 # PROJECT CHECKS
