@@ -439,3 +439,13 @@ wires. Area is standard cells and SRAMs, in um².
      - 0
      - 64 registers and 509 gates added, 233 swept
      - release_1_2_eco.rst
+   * - release 1.2, fourth run on the third run's rebuild of release 1.1, judged again (``make -j3 signoff SIGNOFF_FLAGS=--record`` at 43cf558; SIGNOFF PASS at every level of release 1.1): run B (joined leaves routed again whole) and run C (joined leaves keep their wires, cap_pass's leaf left out)
+     - acq_top (ECO)
+     - run B: clk path skew 189.5 ps before repair, stopped; run C: routed clean, three repair sessions, ECO sign-off FAIL on equiv, rtl, gatesim (the cone patch kept old logic at 6 registers), slack, electrical and frozen (a race with the table's copy; passes alone); flat clk path skew 131.3 ps at SS and 107.9 ps at FF
+     - -42.2 (run C, flat and sign-off at SS)
+     - -69.7
+     - -9.8 (run C, flat and sign-off at FF)
+     -
+     - 0
+     - 1,086 cells added, 233 removed, 2,582 nets rerouted
+     - release_1_2_eco.rst

@@ -11,10 +11,11 @@ build/eco/tree. The ECO stage is `make eco-final`
 (flow/functional_eco/functional_eco.mk), and its sign-off configuration is
 signoff/acq_top_eco.toml.
 
-This record covers three sessions' runs, each on a rebuild of release 1.1
-from an empty build folder. None reached the ECO's sign-off. The first
-and second runs are kept below as they were recorded. The third run, on
-the evening of 2026-12-25, is under "Third run".
+This record covers four sessions' runs. The first three each began with a
+rebuild of release 1.1 from an empty build folder, and none of them
+reached the ECO's sign-off; they are kept below as they were recorded. The
+fourth run, on 2026-12-26, reached the sign-off, which failed, and is
+under "Fourth run".
 
 First run
 ---------
@@ -493,3 +494,198 @@ Open after the third run
 - The ECO's sign-off, the project's checks on the ECO'd top and one
   `make signoff` covering both releases have not run.
 
+Fourth run
+----------
+
+On 2026-12-26 the build folder still held the third run's rebuild of
+release 1.1, so release 1.1 was judged again on it instead of being built
+anew. `make -j3 signoff`, started at 00:20 UTC at commit 9fb8088, reused
+every release 1.1 stage (their content stamps were unchanged) and went on
+to the ECO with run B's edit step. It was stopped at 01:30, and
+`make -j3 signoff SIGNOFF_FLAGS=--record` at commit 43cf558 started at
+01:32 for run C. That make judged release 1.1 again: SIGNOFF PASS at all
+three levels with release 1.1's figures (top setup +29.6 ps, hold +7.8 ps),
+the `--record` runs rewrote runs/signoff.csv's release 1.1 rows with the
+same content, and every project check passed (release_1_1.status pass at
+02:54).
+
+Run B
+^^^^^
+
+Run B routed with 0 violations at 01:21 UTC. The flat session at SS in
+func mode on its routed, unrepaired top read a clk path skew of 189.5 ps
+and an insertion of 515.7 ps:
+
+.. code-block:: text
+
+   clock report clk: judged setup skew 189.5 ps u_sequencer.cap_claim$_SDFFE_PN0P_/CLK -> u_capture/u_banks.cap_grant$_SDFF_PN0_/CLK (source 511.8 target 347.4 uncertainty -30.0 CRPR 4.9)
+   clock report clk: judged hold skew 172.0 ps u_capture/u_banks.cap_block_done$_SDFF_PN0_/CLK -> u_core_status.block_count[3]$_SDFFE_PN0P_/CLK (source 348.5 target 515.4 uncertainty 10.0 CRPR -4.9)
+
+The arrivals along cap_pass's clock path, and the extracted nets, show
+where the time went:
+
+.. code-block:: text
+
+   pin or net                                   release 1.1   run B      run C
+   clkbuf_1_0_0_clk_regs/Y                      293.2         293.9      292.9
+   balance_leaf_0_clk_regs_delay4250/A          320.0         341.7      338.4
+   clkbuf_leaf_0_clk_regs/Y                     400.9         428.6      422.5
+   u_sequencer.cap_pass$_SDFF_PN0_/CLK          419.1         510.8      440.9
+   clknet_leaf_0_clk_regs (fF)                  9.4           36.5       -
+   clknet_1_0_0_clk_regs (fF)                   29.9          35.0       35.9
+
+Two things made cap_pass late. clknet_leaf_0_clk_regs, which five new
+registers joined, lost its wires and was routed again whole, at four times
+its capacitance, so its wire took 82 ps instead of 18. And
+clknet_1_0_0_clk_regs, the frozen parent of 19 leaves, which gained no
+pin, was routed again by the detailed router: in release 1.1 it runs
+125 um on M4 and 39 um on M5; in run B and run C it has 29 um on M2 and
+39 um on M3 as well, and its wire to the leaf delay cells takes 19 to
+21 ps more. The third run put this 20 ps on the copied leaves that the
+net had gained in variant K; run C shows that it comes without them.
+
+Commit 43cf558 keeps the wires of joined leaves, so that the router only
+adds the new branches, and keeps new registers off clkbuf_leaf_0_clk_regs,
+whose cap_pass and cap_claim start release 1.1's worst clk pairs. Run B's
+repair was stopped for run C.
+
+Run C
+^^^^^
+
+Run C is commit 43cf558's edit step. The group that had joined
+clkbuf_leaf_0_clk_regs joined clkbuf_leaf_24_clk_regs_split_0 instead
+(4 registers), and the other eleven groups joined the leaves of run B.
+The 12 joined leaf nets kept their wires and 670 other nets were routed
+again. The route ended with 0 violations, and routed.odb was written at
+02:33. Before repair, the flat session at SS in func mode read:
+
+.. code-block:: text
+
+   CHECK flat_timing_slow_setup FAIL setup wns=-385.2ps tns=-6188.0ps violators=46
+   CHECK flat_timing_slow_hold PASS hold wns=3.5ps tns=0.0ps violators=0
+   CHECK clock_report_slow FAIL clk:insertion=450.7,spread=48.4,skew=121.0 clk_axi:insertion=442.5,spread=36.5,skew=90.3
+
+The joined leaves now add 2 to 6 fF each (clknet_leaf_6_clk_regs 8.7 to
+14.8 fF), and clkbuf_leaf_6_clk_regs's own delay grew by 2 ps. Most of the
+skew is on clknet_1_0_0_clk_regs, routed again as in run B: cap_pass
+arrives at 440.9 ps and u_clock_reset.partition_rst_n at 441.7 ps
+(412.6 ps in release 1.1), against capture's and the lanes' registers at
+about 346 ps.
+
+The three repair sessions ran from 02:33 to 04:08:
+
+- Session 1 (SS): the balance made 37 swaps and left the groups from
+  -10.3 to +26.3 ps around the top's mean of 388.2 ps. It found no swap
+  for clkbuf_leaf_0_clk_regs (+21.9 ps) or clkbuf_leaf_6_clk_regs
+  (+25.5 ps). repair_design inserted 78 buffers on 56 nets. Setup repair
+  by sizing took the worst slack from -114.3 to -20.6 ps, with 3
+  endpoints left.
+- Session 2 (FF): hold repair inserted 60 buffers and ended at -8.9 ps on
+  u_sequencer.start_pending/SI, a scan link between two start registers.
+  Both ends are frozen and the link net is dont_touch, so repair could not
+  buffer it.
+- Session 3 (SS): setup repair resized 134 cells and ended at -51.2 ps on
+  u_sequencer.sampled_threshold[6]/D, with 5 endpoints left.
+
+The final report read a worst setup slack of -80.1 ps.
+
+Flat timing of the ECO'd top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off target's first call of the four flat sessions failed before
+any timing was read: the recipe quoted the whole assignment
+('FLAT_SIDES=setup hold'), and the shell took it as a command (status
+127). Commit cd07fae quotes the value only, and the four sessions then ran
+on run C's final netlist and extraction:
+
+.. code-block:: text
+
+   session      setup (ps)            hold (ps)             clk skew   clk_axi skew
+   SS, func     -42.2 (3 endpoints)   +12.3                 131.3      90.9
+   FF, func     +188.0                -9.8 (7 endpoints)    107.9      76.9
+   SS, shift    +35.2                 +6.7                  -          -
+   FF, shift    +421.4                -9.8 (7 endpoints)    -          -
+
+The worst paths are:
+
+- SS setup: u_register_file.control_run to
+  u_sequencer.sampled_threshold[6] (-42.2 ps), table_address[8] to
+  u_core_agent.core_reply[1] (-21.3 ps), control_run to
+  u_sequencer.hyp_shift[17] (-6.2 ps). The first two end in new logic,
+  which repair only sized (ECO_SETUP_SEQUENCE=sizeup).
+- FF hold: scan links between start registers, such as
+  u_core_agent.core_reply[6] to u_sequencer.start_pending (-9.8 ps) and
+  core_reply[4] to u_core_status.block_count[4] (-7.9 ps). Their capture
+  registers hang on leaves under clknet_1_0_0_clk_regs, whose clock now
+  comes later, and their nets are frozen.
+- clk path skew at SS: cap_pass (452.8 ps) into capture's
+  sram_address[9] (346.7 ps), 131.3 ps, and partition_rst_n into the
+  lanes' reset_n, 131.2 ps. At FF: u_sequencer.state[1] into
+  hyp_step[11], 107.9 ps.
+
+The clk skew and the hold misses have one cause, the detailed router's new
+route of the frozen net clknet_1_0_0_clk_regs. The setup misses end in
+new logic that sizing alone did not close.
+Keeping the frozen clock nets' wires needs more than the dont_touch mark,
+which the router ignores.
+
+The ECO's sign-off
+^^^^^^^^^^^^^^^^^^
+
+`signoff run signoff/acq_top_eco.toml --record` started at 04:08 on run
+C's final database. Its results:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 4 items passed, 54 s
+   FAIL  equiv        5 of 6 items passed, 112 s
+           fail registers: 6 of 1219 registers' next states differ from the synthesised netlist: u_axi_slave.request_start, u_axi_slave.s_axi_rdata[15], u_core_agent.core_error, u_core_agent.tbl_we, u_core_status.irq and 1 more
+   FAIL  electrical   1 of 13 items passed, 461 s
+   FAIL  slack        39 of 42 items passed, 462 s
+   FAIL  rtl          5 of 6 items passed, 2473 s
+   PASS  bench        15 of 15 items passed, 2473 s
+   FAIL  gatesim      22 of 24 items passed, 2762 s
+           fail final/test=access+command_zero: ... read 0x018 returned 0x00000000, expected 0x00000002
+           fail final/test=threshold: ... read 0x018 returned 0x00000007, expected 0x00000005
+
+placement, grid, routing, lvs, power, ir, clocks, crossings, sdc,
+constrained, exceptions, macros, corners, parasitics, design, coverage
+and structure passed.
+
+- frozen failed on a race in this run only. The sign-off read its
+  configuration before the build's table had been copied to
+  signoff/acq_top_eco.frozen.toml, and so judged the start table, which
+  names no exception. Its 249 changes are the table's 233 swept gates and
+  16 clock cells. `signoff run --only frozen,goals` with the committed
+  table passed frozen (5 of 5) and gave cells_added = 1086, cells_removed
+  = 233, cells_resized = 37, cells_moved = 16 and nets_rerouted = 2582.
+  cells_added misses the ECO's own bar of 1000, which left out the 346
+  buffers that isolate start nets from new loads and the 26 scan
+  isolation buffers.
+- equiv, rtl and gatesim fail on the same registers, and the gate-level
+  bench sees it at IRQ_STATUS. u_axi_slave.request_start is not among
+  the 35 register inputs that the cone patch found changed, although the
+  COMMAND repair changes it. The cone patch decides which inputs changed,
+  and which old nets a new cone may reuse, from 16,384 random values, and
+  a difference that those values never show, such as a COMMAND write with
+  bit 0 clear, passes as no change. The ECO'd netlist therefore keeps the
+  old logic there. This is a fault of the ECO flow, not of the RTL: the
+  bench passes its 15 runs on the patched RTL.
+
+Open after the fourth run
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+signoff/pending lists every miss of run C with its figure. The next
+changes follow from them:
+
+- The cone patch must prove, not sample, that a register input is
+  unchanged and that a reused old net equals the new one (a SAT check of
+  each against the patched synthesis), or else copy each changed cone down
+  to registers, ports and macros.
+- The frozen clock nets must keep their wires through the ECO's detailed
+  route. The dont_touch mark does not hold them, so they must be held as
+  special nets while the changed nets are routed.
+- Setup repair on the new cones needs buffering as well as sizing.
+- The slew and capacitance misses need a look at their nets.
+- One `make signoff` that covers both releases and ends in SIGNOFF PASS
+  or OPEN for the ECO has not run yet.

@@ -72,8 +72,8 @@ runs/release_1_1_clean.rst (commit 83db747, from an empty build folder).
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1_clean.rst | 83db747 |
-| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps. Flat in all four sessions on the rebuild of release 1.1: func +3.4 ps at SS and +188.5 ps at FF, shift +55.2 ps at SS and +430.1 ps at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747 |
-| hold | met at SS and FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps. Flat in all four sessions on the rebuild of release 1.1: func +19.2 ps at SS and +10.6 ps at FF, shift +19.2 ps at SS and +10.6 ps at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747 |
+| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps. Flat in all four sessions on the rebuild of release 1.1: func +3.4 ps at SS and +188.5 ps at FF, shift +55.2 ps at SS and +430.1 ps at FF. Release 1.2, not signed off (ECO run C): func **-42.2 ps** at SS (3 endpoints) and +188.0 ps at FF, shift +35.2 ps at SS and +421.4 ps at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747; 43cf558 for release 1.2 |
+| hold | met at SS and FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps. Flat in all four sessions on the rebuild of release 1.1: func +19.2 ps at SS and +10.6 ps at FF, shift +19.2 ps at SS and +10.6 ps at FF. Release 1.2, not signed off (ECO run C): func +12.3 ps at SS and **-9.8 ps** at FF (7 endpoints), shift +6.7 ps at SS and **-9.8 ps** at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747; 43cf558 for release 1.2 |
 | AXI clock | 500 MHz, divided from clk | clk_axi insertion 401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (flat) | release_1_1_clean.rst | 83db747 |
 | grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | 7dd7bd9 |
 | cells | about 118,000 (requirements' estimate); planned about 185,000 at synthesis and 174,000 placed | 185,037 at synthesis | first_synthesis.rst | 9c71329 |
@@ -83,7 +83,7 @@ runs/release_1_1_clean.rst (commit 83db747, from an empty build folder).
 | SLVT share | at most 25% of cells | lane 19.4%, capture 19.4%, top 8.9% | release_1_1_clean.rst | 83db747 |
 | hold buffers | under 8% of cell area | lane 2.05%, capture 3.84%, top 7.26% of each level's own cell area | release_1_1_clean.rst | 83db747 |
 | insertion delay | 595 ps clk, 714 ps clk_axi | clk 427.3 ps and clk_axi 401.9 ps at SS (flat) | release_1_1_clean.rst | 83db747 |
-| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included) | release_1_1_clean.rst | 83db747 |
+| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included). Release 1.2, not signed off (ECO run C): clk path skew **131.3 ps** at SS and **107.9 ps** at FF, clk_axi 90.9 and 76.9 ps | release_1_1_clean.rst; release_1_2_eco.rst for release 1.2 | 83db747; 43cf558 for release 1.2 |
 | IR drop | 1% a partition, 2% top | top 1.21% (VDD, 8.50 mV) and 0.68% (VSS, 4.77 mV) at u_capture in sign-off; capture 0.18% and 0.18%, lane 0.37% and 0.29% in their own runs; check-ir-share passes | release_1_1_clean.rst, doc/power.rst | 83db747 |
 | power | | top 122.6 mW on the workload, lane 21.7 mW each, capture 32.2 mW; estimates, typical-only SRAM models | release_1_1_clean.rst | 83db747 |
 | coverage | 90% of lines and branches | 99.7% and 99.3% at the top | bench, in CI | b85a37f |
@@ -142,22 +142,23 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.2 is not signed off. No ECO run has finished its repair
-  sessions, so its sign-off configuration (signoff/acq_top_eco.toml) has
-  run only its function checks, and the project's checks, the four flat
-  sessions among them, have not run on the ECO'd top. In the third run
-  (runs/release_1_2_eco.rst), copied clock leaves put new pins on frozen
-  parent clock nets, and the frozen leaf of u_sequencer.cap_pass came 24
-  to 31 ps late. The clk path skew then read 120.5 and 126.9 ps against
-  100 ps before repair, and the repair's balance could not bring it back.
-  Commit f5cd9bc makes the new registers join frozen leaves instead. In
-  the same run, hold repair could not reach a new register's scan input
-  on a dont_touch chain link (-41.1 ps at SS), and commit f754f1f puts an
-  isolation buffer ahead of such inputs. The run with both (run B) had not
-  finished routing when this was written.
-  The frozen table names no exception yet, and the ECO's goals (cells
-  added, nets rerouted, no start cell moved beyond the named cells) are
-  not set.
+- Release 1.2 is not signed off. The fourth ECO run (run C of
+  runs/release_1_2_eco.rst) ran through its repair sessions and its
+  sign-off, which failed, and every miss stands in signoff/pending with
+  its figure. The final netlist differs from the patched RTL at six
+  registers (equiv, rtl, and two gate-level runs of the bench), because
+  the cone patch judges a register input unchanged from random values and
+  so missed the COMMAND repair's change to u_axi_slave.request_start.
+  The detailed router routed the frozen clock net clknet_1_0_0_clk_regs
+  again, which makes the top's leaves under it about 20 ps later, so the
+  flat clk path skew reads 131.3 ps at SS and 107.9 ps at FF against
+  100 ps, and seven frozen scan links miss hold at FF by up to 9.8 ps.
+  Setup misses by 42.2 ps at SS on new logic that repair only sized, 31
+  pins miss the slew limit and 5 the capacitance limit, and 1,086 cells
+  were added against the ECO's own bar of 1,000. The frozen table
+  (signoff/acq_top_eco.frozen.toml, 233 swept gates and 16 clock cells)
+  passes. The project's other checks on the ECO'd top ran as recorded in
+  the run record.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
