@@ -648,9 +648,19 @@ C's final database. Its results:
            fail final/test=access+command_zero: ... read 0x018 returned 0x00000000, expected 0x00000002
            fail final/test=threshold: ... read 0x018 returned 0x00000007, expected 0x00000005
 
-placement, grid, routing, lvs, power, ir, clocks, crossings, sdc,
-constrained, exceptions, macros, corners, parasitics, design, coverage
-and structure passed.
+   PASS  mutants      2 of 2 items passed, 4328 s
+   PASS  drc          3 of 3 items passed, 4865 s
+   PASS  levels       2 of 2 items passed, 0 s
+   FAIL  goals        5 of 6 items passed, 0 s
+   SIGNOFF FAIL acq_top_eco (not signed off): 23 passed; failed: gatesim, equiv, rtl, frozen, slack, electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+The run ended at 05:31. placement, grid, routing, drc, lvs, power, ir,
+clocks, crossings, sdc, constrained, exceptions, macros, corners,
+parasitics, design, bench, coverage, mutants, levels and structure
+passed. Its figures: cell area 1432.5 um² (1337.8 in release 1.1), wire
+length 218,020 um, power 122.71 mW, setup slack -42.2 ps, hold slack
+-9.8 ps. Its `--record` rows for acq_top_eco were not committed to
+runs/signoff.csv, since they come from a failing run.
 
 - frozen failed on a race in this run only. The sign-off read its
   configuration before the build's table had been copied to
@@ -671,6 +681,32 @@ and structure passed.
   bit 0 clear, passes as no change. The ECO'd netlist therefore keeps the
   old logic there. This is a fault of the ECO flow, not of the RTL: the
   bench passes its 15 runs on the patched RTL.
+
+Project checks on the ECO'd top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+`make -k eco-checks`, which the sign-off target runs after the sign-off,
+gave on run C:
+
+.. code-block:: text
+
+   CHECK ir_share PASS top cells at most 2%, with each partition at most 3% a rail
+   CHECK reset_x PASS failed=0
+   CHECK hold_buffers PASS 7.05%
+   CHECK vt_mix PASS 9.6%
+   CHECK channels PASS 5 channels, widest 9.96 um
+   CHECK grid_drc PASS no marker of M6.W.2 V7.M7.EN.1 in 1140 markers
+
+The four flat sessions gave the figures above again, and the scan flush
+shifted all 24 chains on the final netlists:
+
+.. code-block:: text
+
+   CHECK scan_flush_acq_top PASS 24 303,303,303,303,265,264,264,264,448,448,448,447,448,448,448,447,448,448,448,447,448,448,448,447
+
+The make ended at 05:38 with status 2, since the ECO's sign-off and
+three of the flat sessions failed. No layout picture of the ECO'd top was
+drawn in this run.
 
 Open after the fourth run
 ^^^^^^^^^^^^^^^^^^^^^^^^^

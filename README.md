@@ -157,8 +157,9 @@ Open:
   pins miss the slew limit and 5 the capacitance limit, and 1,086 cells
   were added against the ECO's own bar of 1,000. The frozen table
   (signoff/acq_top_eco.frozen.toml, 233 swept gates and 16 clock cells)
-  passes. The project's other checks on the ECO'd top ran as recorded in
-  the run record.
+  passes. Of the project's other checks on the ECO'd top, the drop
+  shares, the four-state reset run, hold buffers (7.05%), Vt mix (9.6%
+  SLVT), channels and grid DRC pass, and all 24 scan chains flush.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
