@@ -204,7 +204,8 @@ Open:
 ## Tools
 
 The flow needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+z3 solver, with which the release 1.2 ECO proves its cone patch. The
 sign-off tool `signoff` is required: only its SIGNOFF PASS signs the design
 off.
 
