@@ -713,7 +713,20 @@ foreach net [dict keys $swept_nets] {
   }
 }
 
+# HELD WIRES
+# ECO_HOLD_WIRES=start holds every start net that the edit left alone,
+# clock holds only the clock nets, and none holds nothing.
+set hold_kind [expr {[info exists ::env(ECO_HOLD_WIRES)] ? $::env(ECO_HOLD_WIRES) : "clock"}]
+if {$hold_kind ne "none"} {
+  source flow/functional_eco/route_held.tcl
+  set held [hold_start_nets $block $touched_nets $hold_kind]
+  puts "functional eco: [llength $held] start nets held ($hold_kind)"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/functional_eco_drc.rpt -verbose 1]
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+}
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }

@@ -94,15 +94,36 @@ ECO_LEAF_CUT ?= bisect
 ECO_KEEP_CLOCK_WIRES ?= 1
 ECO_LEAF_JOIN ?= *
 ECO_LEAF_AVOID ?= clkbuf_leaf_0_clk_regs
+# Untouched clock nets keep their wires as FIXED paths through the edit's
+# route and the repair sessions (flow/functional_eco/route_held.tcl). With
+# every untouched start net held (start), the fifth run's route still had
+# 99 violations after 12 iterations, down by 6 an iteration, and was
+# stopped; ECO_ROUTE_END_ITER caps the edit's route for such a trial.
+ECO_HOLD_WIRES ?= clock
+ECO_ROUTE_END_ITER ?=
+
+# Each route is followed by up to three rounds that release the held nets
+# beside any violation left and route again.
+eco_clean = for round in 1 2 3; do \
+	  rm -f $(ECO_HOME)/clean.done; \
+	  [ -s $(2) ] || break; \
+	  $(eco_orfs) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/functional_eco/route_clean.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_clean_$(3)_$${round} ECO_CLEAN_ODB=$(call eco_results,$(1))/6_1_fill.odb \
+	    ECO_CLEAN_DRC=$(2) ECO_CLEAN_DONE=$(ECO_HOME)/clean.done || exit 1; \
+	  [ -e $(ECO_HOME)/clean.done ] && break; \
+	done
+
 # The result is the patch variant's 6_1_fill, which the final report
 # extracts for the repair sessions.
-$(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/functional_eco/apply.tcl
+$(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/functional_eco/apply.tcl \
+  flow/functional_eco/route_held.tcl flow/functional_eco/hold_wires.tcl flow/functional_eco/route_clean.tcl
 	mkdir -p $(call eco_results,patch)
 	cp build/acq_top/results/asap7/acq_top/eco/6_1_fill.sdc $(call eco_results,patch)/6_1_fill.sdc
 	$(eco_orfs) FLOW_VARIANT=patch run RUN_SCRIPT=flow/functional_eco/apply.tcl RUN_LOG_NAME_STEM=6_eco_apply \
 	  ECO_START_ODB=build/acq_top/final.odb ECO_PATCH=$(ECO_HOME)/patch.txt \
 	  ECO_CLOCK_PULL=$(ECO_CLOCK_PULL) ECO_LEAF_CUT=$(ECO_LEAF_CUT) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES) 'ECO_LEAF_JOIN=$(ECO_LEAF_JOIN)' \
-	  'ECO_LEAF_AVOID=$(ECO_LEAF_AVOID)'
+	  'ECO_LEAF_AVOID=$(ECO_LEAF_AVOID)' ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)
+	$(call eco_clean,patch,$(ECO_HOME)/reports/asap7/acq_top/patch/functional_eco_drc.rpt,apply)
 	$(eco_orfs) FLOW_VARIANT=patch do-6_report
 	cp $(call eco_results,patch)/6_final.odb $@
 
@@ -111,10 +132,13 @@ $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/funct
 # again, on the patched database. Only the new cells may be sized, since
 # every start cell carries dont_touch, and new hold and slew buffers are
 # new cells. The first session balances the clock leaves, new ones
-# included, on the routed extraction.
+# included, on the routed extraction, and may buffer and clone for setup.
+# Sizing alone left -42.2 ps at SS in the fourth run, on a 200 um route
+# from the register file to the sampled threshold. The later sessions
+# only size.
 ECO_SESSIONS.functional := slow fast slow
 $(ECO_HOME)/eco.odb: $(ECO_HOME)/routed.odb flow/common/eco.tcl flow/functional_eco/balance.tcl \
-  flow/acq_top/clock_balance.tcl
+  flow/acq_top/clock_balance.tcl flow/functional_eco/route_clean.tcl flow/functional_eco/release_held.tcl
 	input=$<; spef=$(call eco_results,patch)/6_final.spef; session=0; \
 	for corners in $(ECO_SESSIONS.functional); do \
 	  session=$$((session + 1)); \
@@ -128,9 +152,12 @@ $(ECO_HOME)/eco.odb: $(ECO_HOME)/routed.odb flow/common/eco.tcl flow/functional_
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN.acq_top) \
 	    ECO_REPAIR_DESIGN=1 ECO_RELEASE_PINS= \
 	    "ECO_CLOCK_BALANCE=$$([ $$session -eq 1 ] && echo flow/functional_eco/balance.tcl)" \
-	    ECO_SETUP_SEQUENCE=sizeup || exit 1; \
+	    "ECO_SETUP_SEQUENCE=$$([ $$session -eq 1 ] || echo sizeup)" || exit 1; \
+	  $(call eco_clean,eco,$(ECO_HOME)/reports/asap7/acq_top/eco/5_route_drc.rpt,$${session}); \
 	  input=$(call eco_results,eco)/6_1_fill.odb; \
 	done
+	$(eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=flow/functional_eco/release_held.tcl RUN_LOG_NAME_STEM=6_eco_release \
+	  ECO_CLEAN_ODB=$(call eco_results,eco)/6_1_fill.odb
 	$(eco_orfs) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call eco_results,eco)/6_final.odb $@
 
