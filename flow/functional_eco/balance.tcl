@@ -12,6 +12,32 @@ foreach inst [$block getInsts] {
 }
 source flow/acq_top/clock_balance.tcl
 
+# A swap costs the cell's nets their wires, and the frozen clock nets keep
+# theirs (route_held.tcl), so the balance swaps only buffers inside a delay
+# chain, with one load on each side. Routed again whole, a parent net made
+# the top's leaves 19 ps late, and a leaf net took four times its
+# capacitance, in the fourth run.
+namespace eval ::eco_balance {}
+proc ::eco_balance::sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+rename ::clock_balance::candidates ::clock_balance::all_candidates
+proc ::clock_balance::candidates {inst} {
+  foreach pin {A Y} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [::eco_balance::sinks [$iterm getNet]] != 1} {
+      return {}
+    }
+  }
+  return [all_candidates $inst]
+}
+
 # The balance's target is the mean of the frozen groups alone: with the new
 # leaves in it, late new leaves drew the target after the frozen tree, and
 # the balance sped up 30 frozen groups towards it. The new leaves are set by
