@@ -506,6 +506,10 @@ puts "functional eco: largest legalization move [format %.2f [expr {double($disp
 # joins its chain right after that chain's nearest register, taking over
 # the link to the successor (a scan input, or the buffers towards the next
 # one or a scan_out port), and shares that register's scan enable net.
+# A buffer on the link that also drives other loads (a hold buffer shared
+# with a functional path) stays where it is, and the link is taken after
+# it: moved whole, it took irq_status[1]'s input to a new register in the
+# fourth run.
 proc scan_link {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -517,13 +521,18 @@ proc scan_link {net depth} {
     if {$depth < 16 && [regexp {^(BUF|HB)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
+      set shared [expr {[loads $output] > 1}]
       foreach bterm [$output getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
+          if {$shared} {
+            error "functional eco: [$bterm getName] shares its buffer [$inst getName] with other loads"
+          }
           return $iterm
         }
       }
-      if {[scan_link $output [expr {$depth + 1}]] ne ""} {
-        return $iterm
+      set deeper [scan_link $output [expr {$depth + 1}]]
+      if {$deeper ne ""} {
+        return [expr {$shared ? $deeper : $iterm}]
       }
     }
   }
