@@ -712,7 +712,31 @@ foreach net [dict keys $touched_nets] {
   }
 }
 puts "functional eco: [dict size $touched_nets] nets to route, $stripped of them stripped, $kept clock nets kept"
+
+# HELD WIRES
+# ECO_HOLD_WIRES=start holds every start net that the edit left alone,
+# clock holds only the clock nets, and none holds nothing. The held wires
+# are set aside over the end of the incremental global route, which
+# otherwise drops the wires of the nets it routes again: it did so to
+# clknet_1_0_0_clk_regs and 35 other clock nets in the fifth run.
+set hold_kind [expr {[info exists ::env(ECO_HOLD_WIRES)] ? $::env(ECO_HOLD_WIRES) : "clock"}]
+set set_aside {}
+if {$hold_kind ne "none"} {
+  source flow/functional_eco/route_held.tcl
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_nets $net]} continue
+    if {$hold_kind eq "clock" && [$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    $wire detach
+    dict set set_aside $net $wire
+  }
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_functional_eco.rpt
+dict for {net wire} $set_aside {
+  $wire attach $net
+  hold_wire $net
+}
+puts "functional eco: [dict size $set_aside] start nets held ($hold_kind)"
 foreach inst $swept_insts {
   odb::dbInst_destroy $inst
 }
@@ -720,16 +744,6 @@ foreach net [dict keys $swept_nets] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
-}
-
-# HELD WIRES
-# ECO_HOLD_WIRES=start holds every start net that the edit left alone,
-# clock holds only the clock nets, and none holds nothing.
-set hold_kind [expr {[info exists ::env(ECO_HOLD_WIRES)] ? $::env(ECO_HOLD_WIRES) : "clock"}]
-if {$hold_kind ne "none"} {
-  source flow/functional_eco/route_held.tcl
-  set held [hold_start_nets $block $touched_nets $hold_kind]
-  puts "functional eco: [llength $held] start nets held ($hold_kind)"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/functional_eco_drc.rpt -verbose 1]
