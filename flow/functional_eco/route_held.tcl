@@ -1,22 +1,11 @@
 source flow/functional_eco/hold_wires.tcl
 
 # HELD NETS
-# Every start net that the edit left alone (or, with kind clock, every such
-# clock net) is held with FIXED paths, so
-# that the detailed router routes around it. Released freely, the router
-# rerouted the frozen clock net clknet_1_0_0_clk_regs and the one-load net
-# net2752 in the fourth run, which made the top's leaves 19 ps late and
-# the net's slew 0.708 ns.
-proc hold_start_nets {block skip kind} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip $net]} continue
-    if {$kind eq "clock" && [$net getSigType] ne "CLOCK"} continue
-    hold_wire $net
-    lappend held $net
-  }
-  return $held
-}
+# apply.tcl holds the untouched start nets with FIXED paths, so that the
+# detailed router routes around them. Released freely, the router rerouted
+# the frozen clock net clknet_1_0_0_clk_regs and the one-load net net2752
+# in the fourth run, which made the top's leaves 19 ps late and the net's
+# slew 0.708 ns.
 
 # Violations that a held net takes part in release that net. Where no held
 # net is named, the held nets whose pins span the violation are released.
