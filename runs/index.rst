@@ -449,3 +449,13 @@ wires. Area is standard cells and SRAMs, in um².
      - 0
      - 1,086 cells added, 233 removed, 2,582 nets rerouted
      - release_1_2_eco.rst
+   * - release 1.2, fifth run on the same rebuild of release 1.1: cone patch proved by SAT, untouched clock nets held as FIXED paths; run D (lost to an edit of its script while it ran), run E (every start net held, stopped at 99 violations), run F (clock nets held, 24 of them dropped by the global route's end), run G (every mend)
+     - acq_top (ECO)
+     - run F: routed clean, clk path skew 128.0 ps at SS before repair, equivalence refuses irq_status[1] on the routed database (chain insertion fault, mended since), hold -9.1 ps at FF after the second repair session; run G was routing when recorded
+     - -243.9 (run F, flat session at SS, unrepaired)
+     - -4,468.1
+     - -2.5 (run F, flat session at SS, unrepaired)
+     -
+     - 0 (run F)
+     - 64 registers and 520 gates added
+     - release_1_2_eco.rst

@@ -11,11 +11,12 @@ build/eco/tree. The ECO stage is `make eco-final`
 (flow/functional_eco/functional_eco.mk), and its sign-off configuration is
 signoff/acq_top_eco.toml.
 
-This record covers four sessions' runs. The first three each began with a
+This record covers five sessions' runs. The first three each began with a
 rebuild of release 1.1 from an empty build folder, and none of them
 reached the ECO's sign-off; they are kept below as they were recorded. The
 fourth run, on 2026-12-26, reached the sign-off, which failed, and is
-under "Fourth run".
+under "Fourth run". The fifth, later that day, mended the causes of its
+misses and is under "Fifth run".
 
 First run
 ---------
@@ -725,3 +726,177 @@ changes follow from them:
 - The slew and capacitance misses need a look at their nets.
 - One `make signoff` that covers both releases and ends in SIGNOFF PASS
   or OPEN for the ECO has not run yet.
+
+Fifth run
+---------
+
+On 2026-12-26, from 06:56 UTC, the build folder again held release 1.1's
+databases from the third run's rebuild, so the work went straight to the
+ECO. Three changes follow from the fourth run's misses.
+
+Proved cone patch
+^^^^^^^^^^^^^^^^^
+
+`flow/functional_eco/cone_patch.py` (commit af13b98) still proposes by
+random simulation, but it now proves each decision with z3 on Tseitin
+clauses of both synthesized netlists, with registers, macros and ports as
+shared variables and gates hashed by structure. A register or port input
+whose values agree on all 16,384 patterns is kept only once proved
+unchanged, and an old net stands in for a new one only once proved equal.
+A match that fails is refused and the patch is built again without it.
+On release 1.2's netlists (patch.rpt of the run):
+
+.. code-block:: text
+
+   sat call 2: 16931 variables, 50906 clauses, s UNSATISFIABLE in 1.4 s
+   inputs: 3331 agree on every pattern, 3330 proved unchanged, 1 changed after all, in 2.6 s
+     changed although every pattern agreed: u_axi_slave.request_start$_SDFFE_PP0P_/D
+   round 1: 96 nets matched by value, 14 refused, 508 cells copied, in 2.5 s
+   round 2: 89 nets matched by value, 4 refused, 518 cells copied, in 0.5 s
+   round 3: 85 nets matched by value, 0 refused, 520 cells copied, in 0.2 s
+
+request_start is the input that the fourth run missed. The 14 matches
+refused in the first round are the ones that the fourth run's patch took,
+old nets that differ from the new ones on values that the patterns never
+drew, and 4 more were refused among the next candidates. The
+patch now changes 36 register inputs and copies 520 cells (35 and 509 in
+run C), in 14 SAT calls and 20 s. An undecided call counts as a
+difference, so that the patch copies rather than reuses.
+
+Held clock wires
+^^^^^^^^^^^^^^^^
+
+The detailed router leaves a net alone only when its encoded paths carry
+the FIXED type: it then marks the net fixed and never rips it up. Neither
+dont_touch nor the net's own wire type reaches that encoding.
+`flow/functional_eco/hold_wires.tcl` re-encodes a net's wire with FIXED
+paths and checks the result against the old wire opcode for opcode (a
+wire that differs in anything but the type bits stops the step). The
+edit step holds every clock net of the start that it did not touch
+(ECO_HOLD_WIRES=clock, commit 7543408), and the held nets get their
+ROUTED paths back before the final report.
+
+A trial on release 1.1's routed top showed the effect. Ten small cells
+near clknet_1_0_0_clk_regs's pins swapped places with fillers, 51 signal
+nets lost their wires, and the top was routed again at 4 threads, once
+with the 225 clock nets held and once without:
+
+.. code-block:: text
+
+                                          held          not held
+   clock nets changed                     0 of 225      28 of 225
+   other routed nets changed              9             16
+   violations after each iteration        359 24 12 0   416 81 69 1 1 0
+   detailed route                         2437 s        2053 s
+
+Without the hold, 19 clock nets were routed again beside the moved cells
+and 9 others 90 um away. clknet_1_0_0_clk_regs itself kept its wires in
+that trial, so the trial shows the mechanism rather than the fourth run's
+case.
+
+Holding every untouched start net, not only the clock nets, was tried as
+run E (9,296 nets held, against the one-load net net2752 whose reroute
+gave the fourth run's worst slew). Its route fell from 7,506 violations
+to 99 in 12 iterations, by 6 an iteration at the end, and was stopped.
+The step now ends each route with up to three rounds that give the held
+nets beside each violation their ROUTED paths back and route again in a
+fresh session, and ECO_ROUTE_END_ITER caps such a trial's first route.
+
+The routed-tree balance of the first repair session swaps clock buffers,
+and a swap costs the cell's nets their wires. With the clock nets held it
+now swaps only buffers inside a delay chain, with one load on each side
+(commit 84d3f8e), so that no parent or leaf net is routed again whole.
+The first repair session also buffers and clones for setup, as the lane's
+ECO does, since sizing alone left -42.2 ps on new logic in run C.
+
+Run D
+^^^^^
+
+Run D was commit af13b98's patch with the full first session and no held
+wires. Its route ended with 0 violations after 1 h 48 min, but the step
+then stopped with a Tcl error ("Ambiguous command name er" at line 795 of
+apply.tcl) and wrote nothing: apply.tcl had been edited for the held
+wires while the step ran, and OpenROAD reads its script as it goes. A
+running step's scripts must not be edited.
+
+Run E and run F
+^^^^^^^^^^^^^^^
+
+Run E held every untouched start net and was stopped in its route, as
+described above. Run F held the clock nets alone (commit 7543408, 189
+nets). Its route fell from 7,601 violations to 5 and then 0, and no
+release round was needed. The flat session at SS in func mode on its
+routed, unrepaired top read:
+
+.. code-block:: text
+
+   CHECK flat_timing_slow_setup FAIL setup wns=-243.9ps tns=-4468.1ps violators=23
+   CHECK flat_timing_slow_hold FAIL hold wns=-2.5ps tns=-2.6ps violators=2
+   clock report clk: judged setup skew 128.0 ps u_sequencer.cap_pass$_SDFF_PN0_/CLK -> u_capture/u_access.sram_address[9]$_DFF_P_/CLK (source 450.2 target 347.4 uncertainty -30.0 CRPR 4.8)
+
+cap_pass's clock still came 31 ps late, and 25 ps of it lay on
+clknet_1_0_0_clk_regs's wire (clkbuf_1_0_0_clk_regs/Y at 293.6 ps,
+balance_leaf_0_clk_regs_delay4250/A at 345.0 ps, against 320.0 ps in
+release 1.1). The net had not been held. Run F held 189 clock nets:
+besides the 12 joined leaves, which the edit touches, 24 clock nets had
+no wires left when the step came to hold them. The edit's own stripping
+left every clock net its wires, and the only step between it and the
+hold is the end of the incremental global route, so that route dropped
+them, although none of their pins had changed. Commit 2825bda sets the held
+wires aside before the global route ends and holds them after it; on
+release 1.1's database the wire of clknet_1_0_0_clk_regs comes back over
+`global_route -end_incremental` opcode for opcode.
+
+`signoff run --only equiv` on run F's routed database, with its own
+configuration pointed at it, refused one register of 1,219:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 20 s
+           fail registers: 1 of 1219 registers' next states differ from the synthesised netlist: u_register_file.irq_status[1]
+
+Its input cone differs from release 1.1's at one pin: the hold buffer
+hold5234, which release 1.1 put on u_core_status.drop_event's output,
+feeds both irq_status[1]'s input logic and a scan link. The chain
+insertion took the link at that buffer and moved the buffer, with its
+functional load, to the new register threshold[16]. Run C's list of six
+registers held irq_status[1] for the same reason. Commit 9ea6eea takes a
+link after any buffer that also drives other loads.
+
+Run F's repair sessions, which ran with the restricted balance, went on
+from its routed database:
+
+- Session 1 (SS): the balance made 19 swaps and left the groups from
+  -11.1 to +28.6 ps around the top's mean of 390.1 ps; the leaf buffers
+  may no longer be swapped. repair_design inserted 76 buffers on 55 nets.
+  Setup repair, with every move allowed, took the worst slack from
+  -47.1 ps to +2.7 ps by sizing 19 cells. Its route ended with 0
+  violations.
+- Session 2 (FF): hold repair inserted 48 buffers and ended at -9.1 ps on
+  u_core_status.block_count[4]/SI, a frozen scan link under
+  clknet_1_0_0_clk_regs, as in run C.
+
+Run G
+^^^^^
+
+Run G is the flow at commit 2825bda with the link mend of commit 9ea6eea.
+It holds 213 clock nets, all but the 12 joined leaves. Its route had
+come down from 7,434 violations to between 1 and 76 in its later
+iterations when this record was written, and its release rounds, repair
+sessions and sign-off had not run.
+
+Open after the fifth run
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Run G must finish its route and repair, and then the flat sessions, the
+  frozen table (written afresh from its databases and committed) and the
+  ECO's sign-off must run on it, followed by `--release` and one
+  `make signoff` that covers both releases.
+- Run F's flat sessions and sign-off were not run, since its routed
+  database already showed the two faults that run G mends.
+- The slew and capacitance misses of run C (net2752, and new AOI21x1
+  gates into long wires) have causes but no mend of their own. Holding
+  every untouched start net would keep net2752's wire, but that route did
+  not converge in run E.
+- cells_added stays above the ECO's bar of 1,000 while every new load on a
+  start net takes an isolation buffer (350 in run D's edit step).

@@ -142,24 +142,26 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.2 is not signed off. The fourth ECO run (run C of
-  runs/release_1_2_eco.rst) ran through its repair sessions and its
-  sign-off, which failed, and every miss stands in signoff/pending with
-  its figure. The final netlist differs from the patched RTL at six
-  registers (equiv, rtl, and two gate-level runs of the bench), because
-  the cone patch judges a register input unchanged from random values and
-  so missed the COMMAND repair's change to u_axi_slave.request_start.
-  The detailed router routed the frozen clock net clknet_1_0_0_clk_regs
-  again, which makes the top's leaves under it about 20 ps later, so the
-  flat clk path skew reads 131.3 ps at SS and 107.9 ps at FF against
-  100 ps, and seven frozen scan links miss hold at FF by up to 9.8 ps.
-  Setup misses by 42.2 ps at SS on new logic that repair only sized, 31
-  pins miss the slew limit and 5 the capacitance limit, and 1,086 cells
-  were added against the ECO's own bar of 1,000. The frozen table
-  (signoff/acq_top_eco.frozen.toml, 233 swept gates and 16 clock cells)
-  passes. Of the project's other checks on the ECO'd top, the drop
-  shares, the four-state reset run, hold buffers (7.05%), Vt mix (9.6%
-  SLVT), channels and grid DRC pass, and all 24 scan chains flush.
+- Release 1.2 is not signed off. Its last sign-off is the fourth ECO run's
+  (run C of runs/release_1_2_eco.rst), which failed, and every miss stands
+  in signoff/pending with its figure. Its final netlist differed from the
+  patched RTL at six registers, the router had routed the frozen clock net
+  clknet_1_0_0_clk_regs again (flat clk path skew 131.3 ps at SS and
+  107.9 ps at FF against 100 ps, seven frozen scan links 9.8 ps short of
+  hold at FF), setup missed by 42.2 ps at SS on new logic, 31 pins missed
+  the slew limit and 5 the capacitance limit, and 1,086 cells were added
+  against the ECO's own bar of 1,000. The fifth run (same record) mended
+  the causes found so far, without a sign-off yet. The cone patch now
+  proves each decision with z3, and found the missed COMMAND change and
+  18 wrongly reused nets. The chain insertion no longer moves a hold buffer
+  that a functional path shares (irq_status[1]). The untouched clock nets
+  keep their wires as FIXED paths through every route of the ECO, and the
+  clock balance swaps only buffers inside delay chains. The first repair
+  session buffers for setup. Run F, which held the clock nets but lost 24
+  of them to the global route's end before the mend of commit 2825bda,
+  still read 128.0 ps of clk path skew on its routed top and left -9.1 ps
+  of hold at FF on frozen scan links. Run G, with every mend, was routing
+  when this was written.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
