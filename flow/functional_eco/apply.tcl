@@ -506,10 +506,10 @@ puts "functional eco: largest legalization move [format %.2f [expr {double($disp
 # joins its chain right after that chain's nearest register, taking over
 # the link to the successor (a scan input, or the buffers towards the next
 # one or a scan_out port), and shares that register's scan enable net.
-# A buffer on the link that also drives other loads (a hold buffer shared
-# with a functional path) stays where it is, and the link is taken after
-# it: moved whole, it took irq_status[1]'s input to a new register in the
-# fourth run.
+# Buffers on the link up to one that also drives other loads (hold buffers
+# shared with a functional path) stay where they are, and the link is
+# taken after them: moved whole, they took irq_status[1]'s input to a new
+# register in the fourth and fifth runs.
 proc scan_link {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -532,7 +532,10 @@ proc scan_link {net depth} {
       }
       set deeper [scan_link $output [expr {$depth + 1}]]
       if {$deeper ne ""} {
-        return [expr {$shared ? $deeper : $iterm}]
+        if {!$shared && [$deeper getNet] eq $output} {
+          return $iterm
+        }
+        return $deeper
       }
     }
   }

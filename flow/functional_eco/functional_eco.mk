@@ -54,12 +54,23 @@ $(ECO_HOME)/stamps/synth.sha: FORCE $(PARTITION_VIEWS)
 # START DATABASE
 # The ECO starts only from release 1.1's own top: its final netlist must
 # have the MD5 sum that eco/release_1_1.md5 records.
-$(ECO_HOME)/start.dump: build/acq_top/final.odb eco/release_1_1.md5
+# Each ECO step's inputs are stamped by content, and a step's result keeps
+# its date when it comes out the same, so that a build folder kept from an
+# earlier checkout is used again.
+eco_stamp = { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+	  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+eco_keep = cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_HOME)/stamps/start.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(call eco_stamp,eco/release_1_1.md5 flow/functional_eco/dump_db.tcl)
+
+$(ECO_HOME)/start.dump: build/acq_top/final.odb $(ECO_HOME)/stamps/start.sha
 	mkdir -p $(ECO_HOME)
 	md5sum -c eco/release_1_1.md5
 	DUMP_ODB=$< DUMP_FILE=$@.new openroad -exit -no_init -threads 1 flow/functional_eco/dump_db.tcl \
 	  > $(ECO_HOME)/dump.log 2>&1
-	mv $@.new $@
+	$(eco_keep)
 
 # CONE PATCH
 ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_*.lef) \
@@ -69,12 +80,16 @@ ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_*.lef) \
 # The slow Liberty of each threshold voltage gives the cells' functions.
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
+$(ECO_HOME)/stamps/patch.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(call eco_stamp,flow/functional_eco/cone_patch.py)
+
 $(ECO_HOME)/patch.txt: $(ECO_HOME)/synth.v build/acq_top/synth.v $(ECO_HOME)/start.dump \
-  flow/functional_eco/cone_patch.py
+  $(ECO_HOME)/stamps/patch.sha
 	python3 flow/functional_eco/cone_patch.py --old build/acq_top/synth.v --new $(ECO_HOME)/synth.v \
 	  --database $(ECO_HOME)/start.dump --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
 	  --out $@.new --report $(ECO_HOME)/patch.rpt
-	mv $@.new $@
+	$(eco_keep)
 
 # EDITS, PLACEMENT, CHAINS, CLOCK LEAVES AND ROUTING
 # New registers on a clock gate or clk_axi go to their frozen neighbours'
@@ -115,8 +130,13 @@ eco_clean = for round in 1 2 3; do \
 
 # The result is the patch variant's 6_1_fill, which the final report
 # extracts for the repair sessions.
-$(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/functional_eco/apply.tcl \
-  flow/functional_eco/route_held.tcl flow/functional_eco/hold_wires.tcl flow/functional_eco/route_clean.tcl
+$(ECO_HOME)/stamps/route.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(call eco_stamp,flow/functional_eco/apply.tcl flow/functional_eco/route_held.tcl \
+	  flow/functional_eco/hold_wires.tcl flow/functional_eco/route_clean.tcl flow/acq_top/config.mk,\
+	  $(ECO_CLOCK_PULL) $(ECO_LEAF_CUT) $(ECO_KEEP_CLOCK_WIRES) $(ECO_LEAF_JOIN) $(ECO_LEAF_AVOID) $(ECO_HOLD_WIRES) $(ECO_ROUTE_END_ITER))
+
+$(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb $(ECO_HOME)/stamps/route.sha
 	mkdir -p $(call eco_results,patch)
 	cp build/acq_top/results/asap7/acq_top/eco/6_1_fill.sdc $(call eco_results,patch)/6_1_fill.sdc
 	$(eco_orfs) FLOW_VARIANT=patch run RUN_SCRIPT=flow/functional_eco/apply.tcl RUN_LOG_NAME_STEM=6_eco_apply \
@@ -137,8 +157,14 @@ $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb flow/funct
 # from the register file to the sampled threshold. The later sessions
 # only size.
 ECO_SESSIONS.functional := slow fast slow
-$(ECO_HOME)/eco.odb: $(ECO_HOME)/routed.odb flow/common/eco.tcl flow/functional_eco/balance.tcl \
-  flow/acq_top/clock_balance.tcl flow/functional_eco/route_clean.tcl flow/functional_eco/release_held.tcl
+$(ECO_HOME)/stamps/repair.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(call eco_stamp,flow/common/eco.tcl flow/functional_eco/balance.tcl flow/acq_top/clock_balance.tcl \
+	  flow/functional_eco/route_clean.tcl flow/functional_eco/release_held.tcl flow/functional_eco/route_held.tcl \
+	  flow/functional_eco/hold_wires.tcl constraints/acq_top.flow.sdc flow/common/eco.mk flow/functional_eco/functional_eco.mk,\
+	  $(ECO_SESSIONS.functional) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN.acq_top))
+
+$(ECO_HOME)/eco.odb: $(ECO_HOME)/routed.odb $(ECO_HOME)/stamps/repair.sha
 	input=$<; spef=$(call eco_results,patch)/6_final.spef; session=0; \
 	for corners in $(ECO_SESSIONS.functional); do \
 	  session=$$((session + 1)); \
