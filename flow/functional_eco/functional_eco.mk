@@ -152,10 +152,10 @@ $(ECO_HOME)/routed.odb: $(ECO_HOME)/patch.txt build/acq_top/final.odb $(ECO_HOME
 # again, on the patched database. Only the new cells may be sized, since
 # every start cell carries dont_touch, and new hold and slew buffers are
 # new cells. The first session balances the clock leaves, new ones
-# included, on the routed extraction, and may buffer and clone for setup.
-# Sizing alone left -42.2 ps at SS in the fourth run, on a 200 um route
-# from the register file to the sampled threshold. The later sessions
-# only size.
+# included, on the routed extraction. Setup repair only sizes: with every
+# move allowed, run G's first session stopped with ODB-0373 when a move
+# connected a pin to a dont_touch start net (run F's sized only and got
+# through).
 ECO_SESSIONS.functional := slow fast slow
 $(ECO_HOME)/stamps/repair.sha: FORCE
 	@mkdir -p $(dir $@)
@@ -178,7 +178,7 @@ $(ECO_HOME)/eco.odb: $(ECO_HOME)/routed.odb $(ECO_HOME)/stamps/repair.sha
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN.acq_top) \
 	    ECO_REPAIR_DESIGN=1 ECO_RELEASE_PINS= \
 	    "ECO_CLOCK_BALANCE=$$([ $$session -eq 1 ] && echo flow/functional_eco/balance.tcl)" \
-	    "ECO_SETUP_SEQUENCE=$$([ $$session -eq 1 ] || echo sizeup)" || exit 1; \
+	    ECO_SETUP_SEQUENCE=sizeup || exit 1; \
 	  $(call eco_clean,eco,$(ECO_HOME)/reports/asap7/acq_top/eco/5_route_drc.rpt,$${session}); \
 	  input=$(call eco_results,eco)/6_1_fill.odb; \
 	done
