@@ -449,12 +449,12 @@ wires. Area is standard cells and SRAMs, in um².
      - 0
      - 1,086 cells added, 233 removed, 2,582 nets rerouted
      - release_1_2_eco.rst
-   * - release 1.2, fifth run on the same rebuild of release 1.1: cone patch proved by SAT, untouched clock nets held as FIXED paths; run D (lost to an edit of its script while it ran), run E (every start net held, stopped at 99 violations), run F (clock nets held, 24 of them dropped by the global route's end), run G (every mend)
+   * - release 1.2, fifth run on the same rebuild of release 1.1: cone patch proved by SAT, untouched clock nets held as FIXED paths; run D (lost to an edit of its script while it ran), run E (every start net held, stopped at 99 violations), run F (clock nets held, 24 of them dropped by the global route's end), run G (every clock net held), run H (every mend)
      - acq_top (ECO)
-     - run F: routed clean, clk path skew 128.0 ps at SS before repair, equivalence refuses irq_status[1] on the routed database (chain insertion fault, mended since), hold -9.1 ps at FF after the second repair session; run G was routing when recorded
-     - -243.9 (run F, flat session at SS, unrepaired)
-     - -4,468.1
-     - -2.5 (run F, flat session at SS, unrepaired)
+     - run F: routed clean, clk path skew 128.0 ps at SS before repair, equivalence refuses irq_status[1] on the routed database (chain insertion fault); final flat sessions: clk path skew 133.2 ps at SS, 112.7 ps at FF; run G: routed clean, clk path skew 104.2 ps before repair, first repair session stopped on ODB-0373, irq_status[1] still refused (mended since); run H in its edit step when recorded
+     - -9.9 (run F, flat session at SS, final)
+     - -19.6
+     - -9.4 (run F, flat session at FF, final)
      -
      - 0 (run F)
      - 64 registers and 520 gates added

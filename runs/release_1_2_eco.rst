@@ -870,30 +870,86 @@ from its routed database:
   -11.1 to +28.6 ps around the top's mean of 390.1 ps; the leaf buffers
   may no longer be swapped. repair_design inserted 76 buffers on 55 nets.
   Setup repair, with every move allowed, took the worst slack from
-  -47.1 ps to +2.7 ps by sizing 19 cells. Its route ended with 0
+  -47.1 ps to +2.7 ps, by sizing 19 cells only. Its route ended with 0
   violations.
 - Session 2 (FF): hold repair inserted 48 buffers and ended at -9.1 ps on
   u_core_status.block_count[4]/SI, a frozen scan link under
   clknet_1_0_0_clk_regs, as in run C.
+- Session 3 (SS) and the final report ran through, and run F's final
+  database was written at 12:31.
+
+The four flat sessions on run F's final netlist and extraction:
+
+.. code-block:: text
+
+   session      setup (ps)            hold (ps)              clk skew
+   SS, func     -9.9 (2 endpoints)    -5.1 (2 endpoints)     133.2
+   FF, func     +187.6                -9.4 (14 endpoints)    112.7
+   SS, shift    +12.2                 -5.1 (2 endpoints)     -
+   FF, shift    +391.5                -9.4 (14 endpoints)    -
+
+Setup came within 10 ps at SS, against -42.2 ps in run C. The clk skew and
+the hold misses at FF are run C's, from clknet_1_0_0_clk_regs, which run
+F did not hold. Run F's sign-off was not run, since its netlist keeps the
+irq_status[1] fault.
 
 Run G
 ^^^^^
 
 Run G is the flow at commit 2825bda with the link mend of commit 9ea6eea.
-It holds 213 clock nets, all but the 12 joined leaves. Its route had
-come down from 7,434 violations to between 1 and 76 in its later
-iterations when this record was written, and its release rounds, repair
-sessions and sign-off had not run.
+It held 213 clock nets, all but the 12 joined leaves, and routed clean
+after about 1 h 35 min. The flat session at SS in func mode on its routed,
+unrepaired top read:
+
+.. code-block:: text
+
+   CHECK flat_timing_slow_setup FAIL setup wns=-457.2ps tns=-10433.6ps violators=105
+   CHECK flat_timing_slow_hold FAIL hold wns=-0.9ps tns=-0.9ps violators=1
+   clock report clk: judged setup skew 104.2 ps u_sequencer.cap_pass$_SDFF_PN0_/CLK -> u_capture/u_access.sram_address[9]$_DFF_P_/CLK (source 426.7 target 347.7 uncertainty -30.0 CRPR 4.8)
+   clock report clk: judged hold skew 83.8 ps u_capture/u_banks.cap_grant$_SDFF_PN0_/CLK -> u_sequencer.pass[2]$_SDFFE_PN0P_/CLK (source 348.2 target 426.9 uncertainty 10.0 CRPR -4.8)
+
+With clknet_1_0_0_clk_regs held, cap_pass's clock arrives at 426.7 ps
+(419.1 in release 1.1, 450.2 in run F), and the worst clk pair falls from
+128.0 to 104.2 ps before repair. The setup figure is that of unrepaired
+new logic: the worst path runs from u_sequencer.state[0] through two new
+gates with fanouts of 24 and 22 into a 46.7 fF net at 826 ps of slew,
+which repair_design buffers.
+
+The equivalence check on run G's routed database still refused
+irq_status[1]. The link from drop_event runs through two hold buffers,
+hold5234 and hold4350, and only the second one's output is shared with
+irq_status[1]'s input logic; commit 9ea6eea looked at the first buffer's
+output alone and still moved hold5234. Commit b26c977 takes the link below
+the last shared buffer, and on release 1.1's database the link from
+drop_event is now the scan input of s_axi_rdata[24] on net4349.
+
+Run G's first repair session stopped after setup repair's 70th iteration
+with ODB-0373 ("Attempt to connect iterm to dont_touch net _06432_"):
+with every move allowed, repair_timing tried to connect a pin to a
+dont_touch start net. Commit 16dba5f goes back to sizing alone in every
+session.
+
+Run H
+^^^^^
+
+Run H is the flow at commit b26c977 in build/acq_top_eco, with every
+mend so far, and the ECO's steps stamped by content, so that a later
+checkout uses its databases again. It was in its edit step when this
+record was written.
 
 Open after the fifth run
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Run G must finish its route and repair, and then the flat sessions, the
+- Run H must finish its route and repair, and then the flat sessions, the
   frozen table (written afresh from its databases and committed) and the
   ECO's sign-off must run on it, followed by `--release` and one
   `make signoff` that covers both releases.
-- Run F's flat sessions and sign-off were not run, since its routed
-  database already showed the two faults that run G mends.
+- The new cones' select nets fan out to about 22 sampled_threshold
+  registers each through weak gates. Sizing alone brought run F to
+  -9.9 ps at SS, and run G's routed top started much further back
+  (-226.4 ps at its first setup repair). Buffering these nets needs a
+  repair move that keeps off dont_touch start nets, or buffers placed by
+  the edit step itself.
 - The slew and capacitance misses of run C (net2752, and new AOI21x1
   gates into long wires) have causes but no mend of their own. Holding
   every untouched start net would keep net2752's wire, but that route did
