@@ -146,25 +146,26 @@ Open:
   (run C of runs/release_1_2_eco.rst), which failed, and every miss stands
   in signoff/pending with its figure. Its final netlist differed from the
   patched RTL at six registers, the router had routed the frozen clock net
-  clknet_1_0_0_clk_regs again (flat clk path skew 131.3 ps at SS and
-  107.9 ps at FF against 100 ps, seven frozen scan links 9.8 ps short of
-  hold at FF), setup missed by 42.2 ps at SS on new logic, 31 pins missed
-  the slew limit and 5 the capacitance limit, and 1,086 cells were added
-  against the ECO's own bar of 1,000. The fifth run (same record) mended
-  the causes found so far, without a sign-off yet. The cone patch now
-  proves each decision with z3, and found the missed COMMAND change and
-  18 wrongly reused nets. The chain insertion no longer moves a hold buffer
-  that a functional path shares (irq_status[1]). The untouched clock nets
-  keep their wires as FIXED paths through every route of the ECO, and the
-  clock balance swaps only buffers inside delay chains. Run F, which held the clock nets but lost 24 of them to the global
-  route's end before the mend of commit 2825bda, ran through its repair:
-  its flat sessions read setup -9.9 ps at SS, hold -5.1 ps at SS and
-  -9.4 ps at FF, and clk path skew 133.2 ps at SS. Run G held every
-  untouched clock net, and its routed top read 104.2 ps of clk path skew
-  before repair (128.0 ps in run F), but its first repair session stopped
-  on a dont_touch net and it kept the irq_status[1] fault. Run H, with
-  every mend so far, was in its edit step when this was written. Setup on
-  the new cones' wide select nets has no mend yet beyond sizing.
+  clknet_1_0_0_clk_regs again (flat clk path skew 131.3 ps at SS and 107.9
+  ps at FF against 100 ps, seven frozen scan links 9.8 ps short of hold at
+  FF), setup missed by 42.2 ps at SS on new logic, 31 pins missed the slew
+  limit and 5 the capacitance limit, and 1,086 cells were added against the
+  ECO's own bar of 1,000. The fifth run (same record) mended the causes
+  found so far, without a sign-off yet. The cone patch now proves each
+  decision with z3, and found the missed COMMAND change and 18 wrongly
+  reused nets. The chain insertion no longer moves a hold buffer that a
+  functional path shares (irq_status[1]). The untouched clock nets keep
+  their wires as FIXED paths through every route of the ECO, and the clock
+  balance swaps only buffers inside delay chains. Run F, which held the
+  clock nets but lost 24 of them to the global route's end before the mend
+  of commit 2825bda, ran through its repair: its flat sessions read setup
+  -9.9 ps at SS, hold -5.1 ps at SS and -9.4 ps at FF, and clk path skew
+  133.2 ps at SS. Run G held every untouched clock net, and its routed top
+  read 104.2 ps of clk path skew before repair (128.0 ps in run F), but its
+  first repair session stopped on a dont_touch net and it kept the
+  irq_status[1] fault. Run H, with every mend so far, was in its edit step
+  when this was written. Setup on the new cones' wide select nets has no
+  mend yet beyond sizing.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
