@@ -944,12 +944,19 @@ Open after the fifth run
   frozen table (written afresh from its databases and committed) and the
   ECO's sign-off must run on it, followed by `--release` and one
   `make signoff` that covers both releases.
+- Run G's first setup repair started at -226.4 ps, on a frozen path from
+  u_result_port.res_valid into u_sequencer.hyp_shift[24]. Its net3165,
+  driven by the start buffer place3166, lost one load to the sweep, so
+  the edit stripped it, and the router gave it 287.9 um of wire (77.7 on
+  M2, 95.7 on M3, 80.3 on M7) where release 1.1 has 112.6 um, 90.0 of it
+  on M6. At 54.8 fF it slows the frozen NAND3x2 behind it to 482.6 ps. A
+  net that only loses loads must keep its wires, and the untouched signal
+  nets likely need holding over the global route's end as the clock nets
+  now are (run E held them without that mend).
 - The new cones' select nets fan out to about 22 sampled_threshold
   registers each through weak gates. Sizing alone brought run F to
-  -9.9 ps at SS, and run G's routed top started much further back
-  (-226.4 ps at its first setup repair). Buffering these nets needs a
-  repair move that keeps off dont_touch start nets, or buffers placed by
-  the edit step itself.
+  -9.9 ps at SS. Buffering these nets needs a repair move that keeps off
+  dont_touch start nets, or buffers placed by the edit step itself.
 - The slew and capacitance misses of run C (net2752, and new AOI21x1
   gates into long wires) have causes but no mend of their own. Holding
   every untouched start net would keep net2752's wire, but that route did
