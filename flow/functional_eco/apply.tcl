@@ -700,12 +700,14 @@ if {[llength $scan_isolation]} {
 # With ECO_KEEP_CLOCK_WIRES=1 a frozen clock net that only gained a new
 # leaf keeps its wires, so that the router adds the branch: routed again
 # whole, clknet_1_1_0_clk_axi_regs came out with four times its capacitance.
-set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES) eq "1"}]
+# With ECO_KEEP_CLOCK_WIRES=all every start net keeps them: stripped for a
+# swept load, net3165 came back with 288 um of wire for 113 (fifth run).
+set keep_wires [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] ? $::env(ECO_KEEP_CLOCK_WIRES) : ""}]
 set stripped 0
 set kept 0
 foreach net [dict keys $touched_nets] {
   set wire [$net getWire]
-  if {$keep_clock && $wire ne "NULL" && [$net getSigType] eq "CLOCK"} {
+  if {$wire ne "NULL" && ($keep_wires eq "all" || ($keep_wires eq "1" && [$net getSigType] eq "CLOCK"))} {
     incr kept
     continue
   }
@@ -714,7 +716,7 @@ foreach net [dict keys $touched_nets] {
     incr stripped
   }
 }
-puts "functional eco: [dict size $touched_nets] nets to route, $stripped of them stripped, $kept clock nets kept"
+puts "functional eco: [dict size $touched_nets] nets to route, $stripped of them stripped, $kept kept with their wires"
 
 # HELD WIRES
 # ECO_HOLD_WIRES=start holds every start net that the edit left alone,
