@@ -451,7 +451,7 @@ wires. Area is standard cells and SRAMs, in um².
      - release_1_2_eco.rst
    * - release 1.2, fifth run on the same rebuild of release 1.1: cone patch proved by SAT, untouched clock nets held as FIXED paths; run D (lost to an edit of its script while it ran), run E (every start net held, stopped at 99 violations), run F (clock nets held, 24 of them dropped by the global route's end), run G (every clock net held), run H (every mend)
      - acq_top (ECO)
-     - run F: routed clean, clk path skew 128.0 ps at SS before repair, equivalence refuses irq_status[1] on the routed database (chain insertion fault); final flat sessions: clk path skew 133.2 ps at SS, 112.7 ps at FF; run G: routed clean, clk path skew 104.2 ps before repair, first repair session stopped on ODB-0373, irq_status[1] still refused (mended since); run H in its edit step when recorded
+     - run F: routed clean, clk path skew 128.0 ps at SS before repair, equivalence refuses irq_status[1] on the routed database (chain insertion fault); final flat sessions: clk path skew 133.2 ps at SS, 112.7 ps at FF; run G: routed clean, clk path skew 104.2 ps before repair, first repair session stopped on ODB-0373, irq_status[1] still refused (mended since); run H: routed clean, equivalence PASS on the routed database, clk path skew 103.8 ps and hold +2.1 ps at SS before repair, repair not ended when recorded
      - -9.9 (run F, flat session at SS, final)
      - -19.6
      - -9.4 (run F, flat session at FF, final)

@@ -934,16 +934,40 @@ Run H
 
 Run H is the flow at commit b26c977 in build/acq_top_eco, with every
 mend so far, and the ECO's steps stamped by content, so that a later
-checkout uses its databases again. It was in its edit step when this
-record was written.
+checkout uses its databases again. It held 213 clock nets and routed
+clean at 13:44, in about 1 h. On its routed, unrepaired top:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 16 s
+   CHECK flat_timing_slow_setup FAIL setup wns=-534.7ps tns=-4858.4ps violators=24
+   CHECK flat_timing_slow_hold PASS hold wns=2.1ps tns=0.0ps violators=0
+   clock report clk: judged setup skew 103.8 ps u_sequencer.cap_pass$_SDFF_PN0_/CLK -> u_capture/u_access.sram_address[9]$_DFF_P_/CLK (source 426.3 target 347.7 uncertainty -30.0 CRPR 4.8)
+
+The equivalence check (`signoff run --only equiv` with the ECO's
+configuration pointed at the routed database) proves every register and
+output of the ECO'd netlist against the patched synthesis, for the first
+time. The clk path skew before repair is 103.8 ps, with cap_pass's clock
+at 426.3 ps (419.1 ps in release 1.1). The worst setup path is new logic
+before repair_design, from u_sequencer.state[0] through the select gates
+eco_cell_467 (fanout 24) and eco_cell_465 (fanout 22) into
+sampled_threshold[7] at 903.6 ps of slew. Run H's make was started before
+commit 16dba5f, so its first repair session still allows every setup move;
+its repair had not ended at this landing.
+
+Run I is run H's flow with ECO_KEEP_CLOCK_WIRES=all (touched start nets
+keep their wires), ECO_HOLD_WIRES=start (9,560 untouched start nets held)
+and ECO_ROUTE_END_ITER=20, in build/acq_top_eco_i. Its route fell from
+11,034 violations to 2,554 in its first five iterations, against 7,213 to
+17 in run H's, and it had not ended at this landing.
 
 Open after the fifth run
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Run H must finish its route and repair, and then the flat sessions, the
-  frozen table (written afresh from its databases and committed) and the
-  ECO's sign-off must run on it, followed by `--release` and one
-  `make signoff` that covers both releases.
+- Run H's repair must be run again with sizing alone in every session
+  (commit 16dba5f), and then the flat sessions, the frozen table (written
+  afresh from its databases and committed) and the ECO's sign-off, then
+  `--release` and one `make signoff` that covers both releases.
 - Run G's first setup repair started at -226.4 ps, on a frozen path from
   u_result_port.res_valid into u_sequencer.hyp_shift[24]. Its net3165,
   driven by the start buffer place3166, lost one load to the sweep, so

@@ -163,9 +163,11 @@ Open:
   133.2 ps at SS. Run G held every untouched clock net, and its routed top
   read 104.2 ps of clk path skew before repair (128.0 ps in run F), but its
   first repair session stopped on a dont_touch net and it kept the
-  irq_status[1] fault. Run H, with every mend so far, was in its edit step
-  when this was written. Setup on the new cones' wide select nets has no
-  mend yet beyond sizing.
+  irq_status[1] fault. Run H, with every mend so far, routed clean, and its
+  routed netlist passes the equivalence check against the patched synthesis
+  (6 of 6), with 103.8 ps of clk path skew before repair. Its repair and the
+  ECO's sign-off have not run to their end. Setup on the new cones' wide
+  select nets has no mend yet beyond sizing.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
