@@ -28,13 +28,22 @@ Releases are named here by commit, not by tag.
   (interface notes, section Release 1.1): a COMMAND write with bit 0 clear
   started a search, and a core access that the core agent served at the
   clk edge after the partitions' reset fell could be answered OKAY with no
-  effect. **It is not signed off yet.** The RTL, model and testbench
-  changes are patches in eco/; `make eco-final` applies them to a copy,
-  synthesizes the copy, copies the changed cones into release 1.1's final
-  top database and routes and repairs the result (flow/functional_eco/).
-  The patched bench passes its twelve runs on the patched RTL, the two
-  repairs' tests included (tb/README.rst, section Release 1.2 bench). The
-  ECO's runs so far, and how far each got, are in runs/release_1_2_eco.rst.
+  effect. The RTL, model and testbench changes are patches in eco/, and the
+  patched bench passes its twelve runs on the patched RTL, the two
+  repairs' tests included (tb/README.rst, section Release 1.2 bench).
+  `make eco-final` applies the patches to a copy, synthesizes the copy,
+  copies the changed cones into release 1.1's final top database, and
+  routes and repairs the result (flow/functional_eco/).
+  **Release 1.2 is not signed off, and no finished layout carries its
+  repairs.** The last layout that reached the ECO's sign-off is run C,
+  made by the flow of commit 43cf558 (runs/release_1_2_eco.rst, section
+  Fourth run). Its sign-off failed, and its final netlist is not
+  equivalent to the patched RTL: it differs at six registers,
+  u_axi_slave.request_start and u_core_agent.tbl_we among them, so it
+  keeps both faults. The flow at the head of main makes a routed netlist
+  that the sign-off's equivalence check proves equal to the patched
+  synthesis (run H, on the route inputs that the head still has); its repair, flat sessions and sign-off have not yet run to
+  their end (same record, sections Fifth run and Sixth run).
 - Release 1.1 is the build of commit 83db747 from an empty build folder
   (runs/release_1_1_clean.rst). One `make -j3 signoff
   SIGNOFF_FLAGS=--record` in a fresh clone checked out clean at 83db747,
@@ -72,8 +81,8 @@ runs/release_1_1_clean.rst (commit 83db747, from an empty build folder).
 | target | limit | measured | run record (runs/) | commit |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | PASS at acq_lane, acq_capture and acq_top; PASS with `--release` at all three | release_1_1_clean.rst | 83db747 |
-| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps. Flat in all four sessions on the rebuild of release 1.1: func +3.4 ps at SS and +188.5 ps at FF, shift +55.2 ps at SS and +430.1 ps at FF. Release 1.2, not signed off (ECO run C): func **-42.2 ps** at SS (3 endpoints) and +188.0 ps at FF, shift +35.2 ps at SS and +421.4 ps at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747; 43cf558 for release 1.2 |
-| hold | met at SS and FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps. Flat in all four sessions on the rebuild of release 1.1: func +19.2 ps at SS and +10.6 ps at FF, shift +19.2 ps at SS and +10.6 ps at FF. Release 1.2, not signed off (ECO run C): func +12.3 ps at SS and **-9.8 ps** at FF (7 endpoints), shift +6.7 ps at SS and **-9.8 ps** at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747; 43cf558 for release 1.2 |
+| core clock | 1.0 GHz at SS | setup: lane +3.4 ps, capture +23.8 ps, top +29.6 ps on the partitions' views; flat across all levels +3.4 ps. Flat in all four sessions on the rebuild of release 1.1: func +3.4 ps at SS and +188.5 ps at FF, shift +55.2 ps at SS and +430.1 ps at FF. Release 1.2, not signed off (ECO run C, whose netlist is not equivalent to the patched RTL): func **-42.2 ps** at SS (3 endpoints) and +188.0 ps at FF, shift +35.2 ps at SS and +421.4 ps at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747; 43cf558 for release 1.2 |
+| hold | met at SS and FF, func and shift | lane +10.1 ps, capture +9.6 ps, top +7.8 ps; flat +10.6 ps. Flat in all four sessions on the rebuild of release 1.1: func +19.2 ps at SS and +10.6 ps at FF, shift +19.2 ps at SS and +10.6 ps at FF. Release 1.2, not signed off (ECO run C, whose netlist is not equivalent to the patched RTL): func +12.3 ps at SS and **-9.8 ps** at FF (7 endpoints), shift +6.7 ps at SS and **-9.8 ps** at FF | release_1_1_clean.rst; release_1_2_eco.rst for the four sessions | 83db747; 43cf558 for release 1.2 |
 | AXI clock | 500 MHz, divided from clk | clk_axi insertion 401.9 ps at SS, spread 32.2 ps, path skew 84.2 ps (flat) | release_1_1_clean.rst | 83db747 |
 | grid time at 3 ramp units | 16,700 cycles | 16,421 (24,631 cycles at R = 2) | bench `+test=workload` | 7dd7bd9 |
 | cells | about 118,000 (requirements' estimate); planned about 185,000 at synthesis and 174,000 placed | 185,037 at synthesis | first_synthesis.rst | 9c71329 |
@@ -83,7 +92,7 @@ runs/release_1_1_clean.rst (commit 83db747, from an empty build folder).
 | SLVT share | at most 25% of cells | lane 19.4%, capture 19.4%, top 8.9% | release_1_1_clean.rst | 83db747 |
 | hold buffers | under 8% of cell area | lane 2.05%, capture 3.84%, top 7.26% of each level's own cell area | release_1_1_clean.rst | 83db747 |
 | insertion delay | 595 ps clk, 714 ps clk_axi | clk 427.3 ps and clk_axi 401.9 ps at SS (flat) | release_1_1_clean.rst | 83db747 |
-| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included). Release 1.2, not signed off (ECO run C): clk path skew **131.3 ps** at SS and **107.9 ps** at FF, clk_axi 90.9 and 76.9 ps | release_1_1_clean.rst; release_1_2_eco.rst for release 1.2 | 83db747; 43cf558 for release 1.2 |
+| skew | 100 ps | clk path skew 96.8 ps at SS, 87.3 ps at FF; clk spread 25.2 and 39.0 ps; clk_axi path skew 84.2 and 71.3 ps (flat, SRAM pins included). Release 1.2, not signed off (ECO run C, whose netlist is not equivalent to the patched RTL): clk path skew **131.3 ps** at SS and **107.9 ps** at FF, clk_axi 90.9 and 76.9 ps | release_1_1_clean.rst; release_1_2_eco.rst for release 1.2 | 83db747; 43cf558 for release 1.2 |
 | IR drop | 1% a partition, 2% top | top 1.21% (VDD, 8.50 mV) and 0.68% (VSS, 4.77 mV) at u_capture in sign-off; capture 0.18% and 0.18%, lane 0.37% and 0.29% in their own runs; check-ir-share passes | release_1_1_clean.rst, doc/power.rst | 83db747 |
 | power | | top 122.6 mW on the workload, lane 21.7 mW each, capture 32.2 mW; estimates, typical-only SRAM models | release_1_1_clean.rst | 83db747 |
 | coverage | 90% of lines and branches | 99.7% and 99.3% at the top | bench, in CI | b85a37f |
@@ -142,32 +151,19 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.2 is not signed off. Its last sign-off is the fourth ECO run's
-  (run C of runs/release_1_2_eco.rst), which failed, and every miss stands
-  in signoff/pending with its figure. Its final netlist differed from the
-  patched RTL at six registers, the router had routed the frozen clock net
-  clknet_1_0_0_clk_regs again (flat clk path skew 131.3 ps at SS and 107.9
-  ps at FF against 100 ps, seven frozen scan links 9.8 ps short of hold at
-  FF), setup missed by 42.2 ps at SS on new logic, 31 pins missed the slew
-  limit and 5 the capacitance limit, and 1,086 cells were added against the
-  ECO's own bar of 1,000. The fifth run (same record) mended the causes
-  found so far, without a sign-off yet. The cone patch now proves each
-  decision with z3, and found the missed COMMAND change and 18 wrongly
-  reused nets. The chain insertion no longer moves a hold buffer that a
-  functional path shares (irq_status[1]). The untouched clock nets keep
-  their wires as FIXED paths through every route of the ECO, and the clock
-  balance swaps only buffers inside delay chains. Run F, which held the
-  clock nets but lost 24 of them to the global route's end before the mend
-  of commit 2825bda, ran through its repair: its flat sessions read setup
-  -9.9 ps at SS, hold -5.1 ps at SS and -9.4 ps at FF, and clk path skew
-  133.2 ps at SS. Run G held every untouched clock net, and its routed top
-  read 104.2 ps of clk path skew before repair (128.0 ps in run F), but its
-  first repair session stopped on a dont_touch net and it kept the
-  irq_status[1] fault. Run H, with every mend so far, routed clean, and its
-  routed netlist passes the equivalence check against the patched synthesis
-  (6 of 6), with 103.8 ps of clk path skew before repair. Its repair and the
-  ECO's sign-off have not run to their end. Setup on the new cones' wide
-  select nets has no mend yet beyond sizing.
+- Release 1.2 is not signed off (runs/release_1_2_eco.rst). On the flow
+  at the head of main, the ECO's repair sessions, the flat sessions, the
+  frozen table written from the final databases, the ECO's sign-off,
+  `--release` and one `make signoff` that covers both releases have yet
+  to run to their end. signoff/pending still holds the misses of run C,
+  the last sign-off, each with its figure and cause. Known open causes:
+  the new cones' select nets fan out to about 22 sampled_threshold
+  registers each, and sizing alone left setup 9.9 ps short at SS (run F);
+  a start net that the edit strips is routed again at up to 2.5 times its
+  length (net3165 in run G); the slew and capacitance misses of run C
+  have causes but no mend of their own; and cells_added stays above the
+  ECO's own bar of 1,000 while each new load on a start net takes an
+  isolation buffer.
 - Mutant 102 of the top (u_lane3.table_enable stuck at 1) still survives,
   in release 1.1's draw and in release 1.2's. The specification now states
   when a lane may enable its table SRAM (section Tables and stored
