@@ -461,8 +461,8 @@ wires. Area is standard cells and SRAMs, in um².
      - release_1_2_eco.rst
    * - release 1.2, sixth run on a fourth rebuild of release 1.1 from an empty folder (``make -j3 release-1.1-run`` at f3770d5; SIGNOFF PASS at every level with release 1.1's figures): run L (the flow's defaults, run H's route), and repair moves tried on the placed edit
      - acq_top (ECO)
-     - run L in detailed route with 9 violations when recorded; on the placed edit's estimate, sizing alone and sizing with buffering both reach +18.0 ps on the clk paths, so the select nets' misses likely come from their routed wires
-     - -13.0 (placed edit, placement estimate, before repair)
+     - run L routed clean, equivalence PASS (6 of 6) on its routed database, clk path skew 103.8 ps and hold +2.1 ps at SS before repair, as run H; repair not run when recorded; on the placed edit's estimate, sizing alone and sizing with buffering both reach +18.0 ps on the clk paths, so the select nets' misses likely come from their routed wires
+     - -534.7 (run L, flat session at SS, routed, before repair); -13.0 on the placed edit's estimate
      -
      -
      -
